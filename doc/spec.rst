@@ -1,16 +1,128 @@
 Monocacy-MCC specification
 ==========================
 
-.. This file is being written. The sections below fix the partition boundary
-   and the pipeline, which the RTL of both levels follows.
+Monocacy-MCC (``mcc_top``) sits in each processing cluster between the eight
+cores and two L2 ports. Cores send tile-copy descriptors, and the top merges
+requests for the same tile and barrier phase into one L2 fetch with a
+destination mask. The returning beats fan out over a 2x8 crossbar to eight
+slices. Each slice lands the tile in an SRAM buffer, rotates the bytes onto
+shared-memory rows, writes them into its core's shared memory and reports when a
+barrier phase is complete. A 288-bit bus that belongs to the neighbouring
+clusters crosses the block through two flop stages.
+
+The block is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
+What is seen at the ports and in the configuration registers, with the outcome
+wherever requests meet, is specified in the *Monocacy-MCC interface* and is not
+repeated here. This document gives the structure behind the ports and the
+floorplan, clocking and budgets that the implementation follows.
+
+Units
+-----
+
+The top level ``mcc_top`` holds the pending table, the L2 ports, the crossbar
+and the pass-through stages. The slice ``mcc_slice`` holds everything that
+serves one core. It is hardened once and placed eight times.
+
+The slice units, in data-flow order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - function
+   * - ``mcc_desc_queue``
+     - Accepts at most one descriptor every two cycles, sends one lookup to the
+       top for each and keeps up to ``QUEUE_DEPTH`` copies, with the fields that
+       landing and the rotator need.
+   * - ``mcc_landing``
+     - Two ``mcc_sram_64x256`` buffers used in turn. Beats are written into one
+       at their beat index while the rotator reads the other, so neither
+       single-port SRAM has to read and write in one cycle. It takes one beat a
+       cycle, lands all beats of a fetch and closes the buffer on the fetch's
+       last beat. An idle buffer has its chip enable low.
+   * - ``mcc_rotator``
+     - Shifts the bytes of each beat onto 32-byte shared-memory rows, carries
+       the residue into the next row and builds the byte mask of partial first
+       and last rows. Only the bytes of this slice's copy are enabled. Two or
+       three stages.
+   * - ``mcc_fill_port``
+     - Drives the fill writes from a register and counts the core's fill
+       credits.
+   * - ``mcc_phase_count``
+     - One byte counter for each of the four phases, and the ``done`` pulse of a
+       phase whose last copy has been accepted and whose bytes are all written.
+
+The top units, from the west edge eastwards:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - function
+   * - ``mcc_reset_pipe``
+     - Stages 1 and 2 of the reset pipeline.
+   * - ``mcc_l2_ret`` (two)
+     - Port register, six-entry return FIFO with its credits, and header decode
+       of one return channel. It keeps the beat count of each fetch issued to
+       its port, marks the fetch's last beat and tells the table to free the
+       entry. Configuration packets go to ``mcc_cfg`` and do not reach the
+       crossbar.
+   * - ``mcc_cfg``
+     - The ``timeout`` and ``merge_enable`` registers.
+   * - ``mcc_l2_req`` (two)
+     - Request register of one port, behind a queue of eight fetches. Eight is
+       the most that can be issued at once, because a slice is the destination
+       of one issued fetch at most, and the table does not wait for a port.
+   * - ``mcc_timebase``
+     - A toggle and a running flag in the ``ref_clk`` domain, and their
+       synchronizers into ``clk``. It gives one tick per ``ref_clk`` period and
+       flags the time base as absent.
+   * - ``mcc_xbar``
+     - Carries both return channels east along the spine. The tap of each column
+       holds, for each of its two slices, the channel, tag, landing buffer and
+       slot of the fetch in flight to it, written at issue. A beat whose tag
+       matches goes into the tap register with its buffer, slot and beat index.
+       Masks in flight are disjoint, so at most one channel matches and the
+       crossbar needs no arbitration.
+   * - ``mcc_lookup_arb``
+     - A lookup register for each slice, placed beside the table, and the
+       round-robin choice of one lookup a cycle.
+   * - ``mcc_pending``
+     - The 16-entry pending table in flops. It applies the lookup, merge, timer
+       and issue rules of the *Monocacy-MCC interface*, reserves a landing
+       buffer in each destination at issue and hands the fetch to the port with
+       fewer beats outstanding (port 0 on a tie).
+   * - ``mcc_passthru``
+     - The two flop stages of the pass-through bus, without reset.
+
+A slice is about 21,000 cells. The top's registers alone come to roughly 11,000
+flops (return FIFOs 3,200, tap registers 2,150, pending table 2,000, request
+queues 800, pass-through 580, and the port, spine and lookup registers), so the
+top will be nearer 20,000 cells than the first estimate of 16,000.
+
+Clock gates, synchronizers and SRAMs stand behind wrappers: ``mcc_clock_gate``
+(ICGx1_ASAP7_75t_R, with ``scan_en`` on its test enable), ``mcc_sync`` (two
+flops) and ``mcc_sram_64x256`` (fakeram7_64x256). ASAP7 has no scan flop with an
+asynchronous reset, so all resets in the block are synchronous.
+
+Queue depth
+~~~~~~~~~~~
+
+``QUEUE_DEPTH`` is the sizing parameter. It sets how many copies a slice keeps
+outstanding, and it moves the slice's size more than anything else. This build
+uses 16. Depths from 12 to 24 are supported, and the 5-bit slot fields at the
+slice boundary cover that range. The cell count at the chosen depth is recorded
+in the run records after the first synthesis.
 
 Partition boundary
 ------------------
 
-``mcc_slice`` is hardened once and placed eight times as ``u_slice_0`` to
-``u_slice_7``. Slice *c* serves core *c*. Its ports are below. Every output is
-driven from a register, and every input goes to a register before any logic
-that leaves the slice, except the clock, reset and scan pins.
+The slice is placed as ``u_slice_0`` to ``u_slice_7``, and slice *c* serves core
+*c*. Its ports are below. Every output is driven from a register, and every
+input goes to a register before any logic that leaves the slice, except the
+clock, reset and scan pins.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +138,7 @@ that leaves the slice, except the clock, reset and scan pins.
    * - ``rst_n``
      - in
      - 1
-     - stage 2 of the top's reset pipeline; the slice adds stage 3
+     - stage 2 of the top's reset pipeline. The slice adds stage 3.
    * - ``scan_en``
      - in
      - 1
@@ -43,7 +155,8 @@ that leaves the slice, except the clock, reset and scan pins.
      - in
      - 76
      - descriptor bits 75:0
-   * - ``core_fill_valid``, ``core_fill_data``, ``core_fill_mask``, ``core_fill_row``
+   * - ``core_fill_valid``, ``core_fill_data``, ``core_fill_mask``,
+       ``core_fill_row``
      - out
      - 1, 256, 32, 14
      - fill writes, as ``coreC_fill_*``
@@ -62,8 +175,8 @@ that leaves the slice, except the clock, reset and scan pins.
    * - ``lookup_ready``
      - in
      - 1
-     - the top's lookup register for this slice is empty; a lookup moves at an
-       edge where valid and ready are high
+     - the top's lookup register for this slice is empty. A lookup moves at an
+       edge where valid and ready are high.
    * - ``lookup_tile``, ``lookup_phase``
      - out
      - 35, 2
@@ -83,7 +196,7 @@ that leaves the slice, except the clock, reset and scan pins.
    * - ``beat_valid``
      - in
      - 1
-     - a return beat for this slice; there is no back pressure
+     - a return beat for this slice. There is no back pressure.
    * - ``beat_data``
      - in
      - 256
@@ -119,20 +232,59 @@ at issue and given back by ``release_valid``. The slice releases a buffer once
 the fetch's last beat has landed in it and the rotator has read the beats of its
 own copy.
 
-Reset pipeline
---------------
+Pipelines
+---------
 
-``rst_n`` is registered at the west edge (stage 1), then once for each
-destination in the spine (stage 2: one register for each slice and one for each
-group of top units), and once more inside each slice and each top unit
-(stage 3). Every ``clk`` register with a reset clears at the edge after stage 3
-is low. The pass-through stages have no reset.
+Merge loop
+~~~~~~~~~~
+
+A lookup is compared with all gathering entries, and the entry it merges into is
+updated, in one cycle, so that a partner arriving in the next cycle merges. The
+loop starts at the lookup register of ``mcc_lookup_arb`` and at the entry
+registers, and ends at the entry registers. It is the hardest path of the block,
+because it cannot be pipelined.
+
+The issue choice of the same cycle enters the loop, because a lookup must not
+merge into the entry that issues. It is computed from registered state alone.
+While it settles, the lookup finds its two lowest-index hits, and the issue
+choice then only picks between them. The second hit is taken when the first is
+the entry that issues. The lowest free entry is also picked from registered
+state, for a lookup with no hit.
+
+The budget at the slow corner is 1000 ps less 30 ps of uncertainty, about 80 ps
+of clock to output and 20 ps of setup, which leaves 870 ps. The 5% derate takes
+about 40 ps of that, and the wires inside the table (about 60 um across) about
+50 ps, so about 780 ps remain. An LVT gate with a fanout of three takes about
+30 ps at SS, so the loop has room for about 26 gate levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - branch of the loop
+     - gate levels
+   * - issue choice (ready entries, oldest ready entry, slices it reserves,
+       oldest entry that can issue)
+     - about 18
+   * - key fan-out, 35-bit tile and 2-bit phase compare, two lowest hits
+       (in parallel with the issue choice)
+     - about 13
+   * - pick between the two hits
+     - 2
+   * - entry update (mask bit, slot, beat count, expected set)
+     - 3
+   * - longest path
+     - about 23
+
+This leaves about three gate levels, about 90 ps. SLVT is kept for this loop if
+the placed design falls short.
 
 Return path
------------
+~~~~~~~~~~~
 
-Edges are counted from the edge at which a beat is accepted into the L2 port
-register (edge 1).
+From the L2 return port to the write into every destination's landing buffer
+takes at most 6 cycles without contention. Edges are counted from the edge at
+which a beat is accepted into the L2 port register (edge 1).
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +311,507 @@ register (edge 1).
      - SRAM write
      -
 
-The beat count of a fetch is written into a table beside the return channel of
-its port at issue. The table counts the beats as they leave the FIFO and marks
+Column 0 taps the bus ahead of the spine register, which stands west of column
+1's tap, so every beat bit crosses each section of the spine once. The longest
+wire of any stage is from the spine register to the tap of column 3, about
+265 um. A buffered M4 wire of 270 um takes about 170 ps at SS, which leaves each
+stage more than half the period for its logic.
+
+The beat count of a fetch is written at issue into a table beside the return
+channel of its port. The table counts the beats as they leave the FIFO and marks
 the last one. The pending entry is freed, and the busy bits of its slices
-cleared, in the cycle after the last beat is in the tap registers.
+cleared, in the cycle after the last beat is in the tap registers. No mask is
+looked up on the return path, since the taps compare tags with the records
+written at issue.
+
+Reset pipeline
+~~~~~~~~~~~~~~
+
+``rst_n`` is registered at the west edge (stage 1), then once for each
+destination in the spine (stage 2: one register for each slice and one for each
+group of top units), and once more inside each slice and each top unit
+(stage 3). Every ``clk`` register with a reset clears at the edge after stage 3
+is low. The pass-through stages have no reset.
+
+Since all units see the same depth, the whole block enters and leaves reset in
+one cycle, and no port accepts a transfer while the logic behind it is in reset.
+The minimum length of ``rst_n``, 4 cycles of ``clk``, is the pipeline's three
+stages and one cycle more in which the whole block holds reset. The bench
+tests the resets at their minimum lengths.
+
+``ref_rst_n`` clears the toggle and the running flag of the time base at the
+first ``ref_clk`` edge at which it is sampled low. The flag reaches ``clk``
+through a two-stage synchronizer, which needs it steady for two ``clk`` edges
+and one more for a metastable first stage. Held for the minimum of 2 ``ref_clk``
+cycles, the flag stays low for 40 ns, so a ``ref_rst_n`` of minimum length is
+always seen in ``clk`` whatever the phase of the two clocks.
+
+Credits
+-------
+
+Each L2 return channel has 6 credits, one for each entry of its return FIFO. A
+beat accepted at edge *e* passes the FIFO without waiting, since nothing
+downstream stalls, and its credit is driven in the cycle after edge *e* + 2. The
+L2 agent sees it at edge *e* + 3 and, sending within 3 cycles, has the next beat
+on that credit accepted by edge *e* + 6. Six beats are then in the loop at one
+beat a cycle, so 6 credits keep the channel at full rate, and fewer would leave
+gaps.
+
+The fill credit counter of a slice holds up to 15, the most a core may have
+unreturned. A write leaves the slice's register at edge *t*, and a credit that
+the core returns *r* cycles later is counted and usable by about edge
+*t* + *r* + 3. A core that gives 15 credits keeps its fill port at one write a
+cycle if it returns a credit within about 12 cycles of the write.
+
+Sustained rates
+---------------
+
+A slice is the destination of one issued fetch at most, and it has two landing
+buffers. With an L2 latency of *R* cycles from request to first beat and 64-beat
+tiles, a fetch is in flight for about *R* + 70 cycles (the latency, 64 beats and
+the landing pipeline), and a buffer is held for about *R* + 134 cycles (another
+64 to drain it). A slice therefore takes a tile every max(*R* + 70,
+(*R* + 134) / 2) cycles or so, which is *R* + 70 for any realistic latency. At
+*R* = 40 that is a tile every 110 cycles, 0.58 beats a cycle for each slice.
+
+The top accepts two beats a cycle, one on each return channel. When the eight
+cores share tiles in pairs, four fetches are in flight, and at *R* = 40 their
+demand is 4 x 64 / 110 = 2.3 beats a cycle against the two of supply, so the L2
+ports are the limit. A broadcast tile takes all eight slices and crosses alone,
+at one beat a cycle. The table takes one lookup a cycle, and a slice lands one
+beat a cycle.
+
+The workload run of the bench prints three figures, which the limits hold to the
+minimums below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 14 14
+
+   * - figure
+     - traffic and window
+     - bound
+     - limit
+   * - ``l2_beats_per_kcycle``
+     - return beats accepted at both L2 ports per 1000 cycles, over the steady
+       part of a streaming phase in which the cores share 2 KB tiles in pairs,
+       at *R* = 40 and with fill credits always available
+     - 2000
+     - 1900
+   * - ``lookups_per_kcycle``
+     - lookups per 1000 cycles from the first to the last lookup of a burst in
+       which all eight cores ask for the same 16 tiles (16 allocating and 112
+       merging lookups)
+     - 1000
+     - 950
+   * - ``slice_beats_per_kcycle``
+     - beats landed in one slice per 1000 cycles, from the first to the last
+       beat of a 64-beat tile returned back to back, both counted
+     - 1000
+     - 950
+
+The bench cannot see the table, so it takes the lookup figure at the core
+ports. Once each slice holds the three descriptors that it can keep ahead of
+the table, each acceptance at a core port follows one lookup (*Monocacy-MCC
+interface*, "Descriptor flow and rates"). The bench therefore counts acceptances
+over all cores from that point to the last acceptance of the burst.
+
+Clocks, modes and crossings
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - use
+   * - ``clk``
+     - 1.0 GHz (1000 ps)
+     - 100 MHz
+     - all logic but the time base's ``ref_clk`` side
+   * - ``ref_clk``
+     - 50 MHz (20 ns), asynchronous to ``clk``
+     - 100 MHz
+     - the toggle and running flag of the time base
+
+The ``shift`` mode is scan shift with ``scan_en`` = 1. In ``func`` ``scan_en``
+is 0. Both modes are timed at the slow and fast corners with 30 ps of setup and
+8 ps of hold uncertainty and a 5% derate.
+
+The only crossing is from ``ref_clk`` to ``clk``, through the time base's two
+synchronizers. Each carries one flop output of the ``ref_clk`` domain into the
+first stage of an ``mcc_sync``. The path is bounded by a maximum delay of one
+``clk`` period with no hold check, rather than cut by clock groups, so that it
+keeps a bound. Nothing crosses from ``clk`` to ``ref_clk``. ``rst_n`` is
+synchronous to ``clk`` and ``ref_rst_n`` to ``ref_clk``, and each is timed as an
+ordinary input of its clock.
+
+The clock enters on the west edge at the spine's height, and a trunk along the
+spine feeds the four columns. The top's tree balances each slice's clock pin
+against the slice's insertion delay, so that port registers on both sides of the
+boundary agree within 30 ps. Inside a slice the SRAM clock pins hang on the same
+tree as the flops.
+
+Registers that load under an enable, such as queue, FIFO and pending entries and
+tap records, are gated through ``mcc_clock_gate``. Its test enable is
+``scan_en``, so gated registers shift too.
+
+Floorplan
+---------
+
+The outline is a rectangle. The slices stand in two rows of four, each facing
+its cores, with the spine between the rows. Stepping A keeps a strip along the
+east edge empty for stepping B.
+
+::
+
+        0    35                                                               485 490 544.4
+   240  +-----+-------------------------------------------------------------------+-------+
+        |     | north port buffers, cores 0 to 3                                  |       |
+   236  |     +-------------+  +-------------+  +-------------+  +-------------+  |       |
+        |     | slice 0     |  | slice 1     |  | slice 2     |  | slice 3     |  |       |
+        |     | R0          |ch| R0          |ch| R0          |ch| R0          |  |       |
+   150  |     +-------------+  +-------------+  +-------------+  +-------------+  |       |
+        |west | spine: return channels, taps, lookups, pending table,             | east  |
+        |strip| pass-through stages                                               | strip |
+        |     |                                                                   |       |
+    90  |     +-------------+  +-------------+  +-------------+  +-------------+  |       |
+        |     | slice 4     |  | slice 5     |  | slice 6     |  | slice 7     |  |       |
+        |     | MX          |ch| MX          |ch| MX          |ch| MX          |  |       |
+     4  |     +-------------+  +-------------+  +-------------+  +-------------+  |       |
+        |     | south port buffers, cores 4 to 7                                  |       |
+     0  +-----+-------------------------------------------------------------------+-------+
+
+Coordinates are in microns, and the drawing is not to scale.
+
+Slice
+~~~~~
+
+The slice holds two fakeram7_64x256 SRAMs of 33.25 x 46.8 um, 1,556 um\ :sup:`2`
+each and 3,112 um\ :sup:`2` together, and about 21,000 standard cells. We take
+an average cell area of 0.14 um\ :sup:`2`, which is what a netlist gives in
+which about one cell in six is a scan flop (SDFHx1, 0.36 um\ :sup:`2`) and the
+rest are small gates and buffers (0.04 to 0.13 um\ :sup:`2`). That is about
+2,940 um\ :sup:`2` of cells.
+
+The specification's utilization is the area of the placed standard cells (taps
+included, fill and decap left out, after global placement with scan flops) over
+the core area outside the two macro footprints. It is 50% at RTL freeze and is
+measured by a project script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - step
+     - area
+   * - cells, 21,000 x 0.14 um\ :sup:`2`
+     - 2,940 um\ :sup:`2`
+   * - core outside the SRAMs at 50%
+     - 5,880 um\ :sup:`2`
+   * - core, adding the two SRAMs
+     - 8,992 um\ :sup:`2`
+   * - outline, 105 x 86 um
+     - 9,030 um\ :sup:`2`
+   * - sign-off ``utilisation_pct``, (2,940 + 3,112) / 9,030
+     - 67%
+
+The sign-off figure counts the macros and reads about two thirds where the
+specification's utilization reads 50%. The slice is sized by the specification's
+figure.
+
+The width follows from the SRAMs. Their pins are all on one M4 edge, so the two
+stand on the side edges facing each other (the west one MY, the east one R0),
+flush with the spine-side edge. They take 66.5 um of the 105, and the 38.5 um
+between them hold the write path up the middle from the beat pins, with room
+beside each SRAM pin edge for about five hold buffers on each input. The height
+is then 8,992 / 105 = 85.6, so 86 um. The queue, rotator and fill port lie along
+the core-side edge, in the 39.2 um band between the SRAMs and that edge, with
+the core pins.
+
+The spine-side pins (beats, lookup, buffer release, clock, reset and scan, 337
+in all) are centred on the opposite edge between the SRAMs. At one pin every two
+M5 tracks (96 nm) they take 32 um of the 38.5. The 385 core-side pins take 37 um
+of the 105 um core-side edge at the same pitch. Signals route on M1 to M6, and
+the power pins are on M6.
+
+Top
+~~~
+
+Slices 0 to 3 form the north row (R0, core pins on the north edge) and slices 4
+to 7 the south row (MX, core pins on the south edge). They stand at a pitch of
+115 um, a slice width and a plain channel of 10 um, within the 12 um allowed.
+The channels hold no cells. The columns start at x = 35, 150, 265 and 380 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - region
+     - size
+     - contents
+   * - west strip
+     - 35 um wide, full height
+     - the L2 ports, return FIFOs, header decode, beat-count tables, request
+       units, configuration, time base and reset stage 1, and about 1,070 west
+       pins on M4 and M6
+   * - port-buffer strips
+     - 4 um high, along the north and south edges over the slices
+     - the core ports' buffers and taps, placed by script
+   * - spine
+     - 60 um high, between the rows
+     - the two return channels, the spine register at about x = 170 um, the
+       column taps, the lookup registers and the pending table at the middle
+       (between columns 1 and 2), the pass-through stages about 150 um from each
+       end, and reset stage 2
+   * - east margin
+     - 5 um, east of slices 3 and 7
+     - the east port buffers of the spine, inside stepping B's outline
+   * - east strip
+     - 10% of the width, full height
+     - in stepping A only filler, taps, the power grid and the ``pt_in`` wires
+       from the east pins to their buffers
+
+The top routes signals on M1 to M7. M8 and M9 carry a power mesh fed from bumps
+about 50 um apart on each rail, and the slices' M6 power pins are joined to it
+through M7.
+
+Spine
+~~~~~
+
+The densest section of the spine is just west of the pending table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - signals crossing the section
+     - count
+   * - two return channels (256 data, tag, beat index, last and valid each)
+     - 536
+   * - pass-through bus
+     - 288
+   * - lookups of slices 0, 1, 4 and 5 (57 bits and ready each)
+     - 232
+   * - issue to the request units and the beat-count tables
+     - about 100
+   * - tap records for columns 0 and 1
+     - about 50
+   * - releases, frees, configuration, tick, reset and scan
+     - about 110
+   * - total
+     - about 1,320
+
+The review of the plan found that a spine register shared by all four columns,
+east of column 0, made column 0's beats run east and back, so that one section
+carried about 1,740 signals (*Monocacy-MCC design review*, case 11). With column
+0 tapping ahead of the spine register that section is gone, but we still size
+the spine for 1,740 signals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - pitch
+     - tracks in 60 um
+   * - M4
+     - horizontal
+     - 48 nm
+     - 1,250
+   * - M6
+     - horizontal
+     - 64 nm
+     - 937
+   * - both
+     -
+     -
+     - 2,187
+
+The beats go on M4 and the pass-through on M6, with the rest shared between
+them. The planned 1,320 signals take 60% of the 2,187 tracks (M4 about 63%, M6
+about 57%), and 1,740 would take 80%. The difference leaves room for the power
+vias down to the cells in the spine, the clock trunk and detours around the
+table. A spine of 50 um would put the same 1,740 signals on 95% of its tracks.
+
+Die outline
+~~~~~~~~~~~
+
+The width is the west strip, four slices, three channels and the east margin,
+taken as 90% of the die so that the east strip is 10% of it:
+W = (35 + 4 x 105 + 3 x 10 + 5) / 0.9 = 490 / 0.9 = 544.4 um. The height is two
+slice rows, the spine and the two port-buffer strips: H = 2 x 86 + 60 + 8 =
+240 um. The die is then 0.131 mm\ :sup:`2`. The floorplan rounds the width up to
+its grid, so that the strip is not narrower than 10%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - north
+     - core 0 to 3 ports, each over its slice
+   * - south
+     - core 4 to 7 ports, each over its slice
+   * - west
+     - both L2 ports, ``pt_out``, and the clocks, resets and scan ports within
+       the spine's height
+   * - east
+     - ``pt_in``, within the spine's height
+
+Stepping B
+~~~~~~~~~~
+
+In stepping B the tensor-memory block east of this one takes the east strip.
+Stepping B cuts it off, and the die becomes 490 x 240 um (0.118 mm\ :sup:`2`).
+The ``pt_in`` pins move west with the edge by the strip's width and keep their
+order and pitch. The north, south and west pins, the slices and their core pins
+stay at their absolute positions. The RTL and the netlist are stepping A's, no
+slice is rehardened, and stepping B uses stepping A's slice views. The 5 um
+margin keeps the east port buffers and the slices' east edge inside the new
+outline, and the pass-through keeps its two cycles. Stepping B is a variant of
+each sign-off configuration (``-D stepping=b``), named ``mcc_top-b`` and
+``mcc_slice-b``.
+
+Timing budgets
+--------------
+
+The top's port budgets are the specification's limits. They count from the mean
+clock arrival at the port registers, with BUFx2_ASAP7_75t_R as the driver and
+4 fF as the load. Minimum delays are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - input and output delay
+   * - ``core*``
+     - ``func``
+     - 400 ps
+   * - ``l2_*``
+     - ``func``
+     - 550 ps
+   * - ``pt_*``
+     - ``func``
+     - 500 ps
+   * - ``rst_n``
+     - ``func``
+     - 550 ps, as the west ports beside it
+   * - ``ref_rst_n``
+     - ``func``
+     - 10 ns, half the ``ref_clk`` period
+   * - ``scan_in*``, ``scan_out*``
+     - ``shift``
+     - 2.5 ns
+
+``scan_en`` is held by case analysis in each mode and has no delay.
+
+The slice's budgets follow from the top's. A core-side pin is reached through
+the top's port buffer and a few microns of strip wire, which take about 40 ps at
+SS, and the slice's registers may be clocked up to 30 ps apart from the top's
+mean. The slice therefore gets 470 ps outside on its core-side pins, 70 ps more
+than the top's 400.
+
+A spine-side pin is fed from, or feeds, a register of the top. The longest of
+these wires are the lookup and release wires from the outer columns to the
+table, about 220 um, within the 270 um planned for any stage. At SS the top's
+register takes about 80 ps from clock to output, 270 um of buffered M4 about
+170 ps, and the clock arrivals may differ by 30 ps, about 280 ps in all. We give
+the outside 600 ps, which leaves the top about 300 ps of margin and the slice
+370 ps after uncertainty for a pin, a short wire and a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice pins
+     - mode
+     - input and output delay
+   * - ``core_*``
+     - ``func``
+     - 470 ps
+   * - ``lookup_*``, ``beat_*``, ``release_*``, ``rst_n``
+     - ``func``
+     - 600 ps
+   * - ``scan_in``, ``scan_out``
+     - ``shift``
+     - 3.0 ns (2.5 ns at the top and up to 500 um of wire from the west edge)
+
+Flat timing across the hierarchy is checked by a project script, since
+sign-off times the top against the slice's views.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - part
+     - power
+   * - SRAM view, each (an estimate, the view is typical only)
+     - 2.7 to 3.7 mW
+   * - SRAM allowance of the limits, each
+     - 2.5 mW
+   * - standard cells of a slice (about 21,000)
+     - about 6 mW
+   * - slice
+     - about 17 mW
+   * - eight slices
+     - about 136 mW
+   * - top (about 20,000 cells with the pass-through and the clock trunk)
+     - about 24 mW
+   * - block
+     - about 160 mW
+
+At 160 mW the block draws about 1.2 W/mm\ :sup:`2` in stepping A and
+1.4 W/mm\ :sup:`2` in stepping B.
+
+The static IR drop of each rail must stay within 3%. Because the drops of the
+two levels add, the limit is shared out as 0.5% in the slice and 2.5% in the
+top. The top is fed at points along the M9 straps under each pad, not at one
+point per bump, because M9 is thin and a single point crowds the current near
+it.
+
+SLVT cells are at most 25% of the cells at each level, and LVT is unrestricted.
+A project script counts the share.
+
+Scan
+----
+
+The block is full scan in the ``shift`` mode. Each chain holds flops of one
+clock domain only and at most about 2,000 flops. The top's flops, roughly
+11,000, fill its seven ``clk`` chains to about 1,600 each, and the 3,500 or so
+of a slice fill its two chains to about 1,750.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - ``scan_in`` and ``scan_out`` bits
+   * - top
+     - 7 on ``clk`` and 1 on ``ref_clk``
+     - 0 to 6 on ``clk``, 7 on ``ref_clk``
+   * - slice *c*
+     - 2 on ``clk``
+     - 8 + 2 *c* and 9 + 2 *c*
+
+Synthesis leaves plain flops. The flow swaps them for scan flops after the
+floorplan and stitches the chains by location after a first global placement. No
+chain ends on a synchronizer's first stage. SDFHx1 has only an inverted output,
+so the chains invert, and the project's scan shift simulation allows for that.
+
+Protocol models
+---------------
+
+The merge, issue, landing buffer, credit and phase completion rules are
+model-checked in Murphi, in a model of the messages and a model of the pending
+table's pipeline cycle by cycle. The models, what they leave out and their
+counterexamples are described in *Monocacy-MCC protocol models*.
+
+The pipeline model settles one reading of the issue rule. A younger entry keeps
+off every slice in the mask of the oldest ready but blocked entry, not only the
+slices that entry is still short of, because the narrower rule lets unicast
+traffic starve a broadcast entry.

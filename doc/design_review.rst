@@ -1,0 +1,169 @@
+Monocacy-MCC design review
+==========================
+
+The plan was reviewed before design work by reviewers who had no part in it and
+were given only the requirements and the plan. Each hunted one kind of failure:
+ordinary operation, limits with errors and mode changes, or budgets. A fault
+counted only when it was shown with a failing case worked through the plan step
+by step. Every case below was fixed in the plan, and the *Monocacy-MCC
+specification* and the *Monocacy-MCC interface* carry the fixes. Cases 15 and 16
+were added after the first round.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - Core 0's entry times out and issues with mask {0}. Core 1 asks for the
+       same tile 10 cycles later, hits the issued entry and sets its bit, but
+       gets no buffer and no beats. Its phase hangs, or it writes a buffer that
+       was not reserved. A merge in the cycle of the timer's expiry does the
+       same.
+     - high
+     - Entries are free, gathering or issued. A lookup is compared only with
+       gathering entries, leaving out the one that issues in that cycle.
+     - the bench's merge run (late partner after a timeout, partner in the
+       expiry cycle, two fetches each), the pending-pipeline model
+   * - 2
+     - Core 0 asks for 256 bytes of a tile and core 1 for 2048 bytes of it. The
+       merged fetch carries 8 beats and slice 1 waits forever, or slice 0
+       writes shared memory past the end of its copy.
+     - high
+     - A merge raises the beat count to the larger length. Each slice lands the
+       whole fetch, writes and counts only its own bytes, and ends landing on
+       the fetch's last beat.
+     - the bench's merge run, unequal lengths in both orders, with rows and byte
+       masks checked
+   * - 3
+     - The table fills with gathering entries whose partners queue behind a
+       lookup that cannot allocate. With ``ref_rst_n`` held or ``ref_clk``
+       stopped no timer expires, and every core stalls.
+     - high
+     - A lookup that finds the table full forces the oldest gathering entry to
+       issue. While the time base is absent (in reset, or no tick for 64 cycles)
+       all timers count as expired.
+     - the bench's table-full run, with ``ref_rst_n`` held and with ``ref_clk``
+       stopped, the message model's deadlock check
+   * - 4
+     - With the reset pipelined by distance, slice 3 keeps ``core3_req_ready``
+       high for two cycles after the top's lookup register is in reset, and a
+       descriptor is lost. The reset also clears the pass-through flops and
+       drives zeros on ``pt_out``.
+     - high
+     - One reset pipeline depth to all units, so the whole block enters and
+       leaves reset in one stated cycle. The pass-through stages have no reset.
+     - the bench's reset run (``rst_n`` alone in mid-traffic at every cycle
+       offset, an access in the first cycle after reset, pass-through data
+       checked through the reset)
+   * - 5
+     - Core 0 ends phase 0 while copy A is still gathering, then ends phase 0
+       again with copy B. One counter sees both, raises one ``done``, and the
+       core waits forever for the second one.
+     - high
+     - The slice holds ``coreC_req_ready`` low for a descriptor whose phase has
+       seen its last copy and has not completed. The interface states the rule.
+     - the bench's phase run, checking the stall and one ``done`` per barrier
+   * - 6
+     - With the L2 port chosen by an address bit, both return FIFOs settle into
+       the same order of slices and one channel always waits, giving about
+       1,050 beats per 1000 cycles against the limit of 1900.
+     - high
+     - A slice is the destination of one issued fetch at most, so masks in
+       flight are disjoint and the crossbar never arbitrates. A fetch goes to
+       the port with fewer beats outstanding.
+     - the workload figure ``l2_beats_per_kcycle`` of at least 1900, a bench
+       assertion that no slice is offered two beats in one cycle
+   * - 7
+     - Slices 1 to 7 stream unicast tiles while all cores want tile W. W needs
+       all slices free at once and does not issue (28,000 cycles in a cycle
+       model).
+     - high
+     - Entries issue in age order, and a younger entry may not take a slice
+       that the oldest blocked entry waits for.
+     - the bench's broadcast run (broadcast among unicast streams, bounded
+       wait), liveness in the pending-pipeline model
+   * - 8
+     - Core 0 asks twice for tile T, and the second copy takes an entry of its
+       own. Core 1's single request hits both entries and merges into both, so
+       T lands twice and core 1 completes early.
+     - high
+     - A lookup merges into the lowest-index gathering hit whose bit for that
+       core is clear, and into that one only.
+     - the bench's merge run (the same core twice, then one partner), the
+       pending-pipeline model with two entries of one key
+   * - 9
+     - The return path's second stage, at the west edge, needs each beat's mask
+       from the table about 250 um away, about 480 um of wire in one cycle.
+     - medium
+     - The return path looks up no mask. The taps compare tags with records
+       written at issue, and the beat-count table stands beside the return
+       channel.
+     - placed timing of the top's return path, an assertion of the 6-cycle
+       bound
+   * - 10
+     - Holding a buffer from issue to drain gives a slice at most
+       128 / (*R* + 139) beats a cycle. The slice and lookup figures as first
+       defined had no valid window, or could not be met.
+     - medium
+     - The specification states the sustained bounds, and the three figures are
+       defined over stated windows and traffic (pairs streaming at *R* = 40, a
+       burst of 128 lookups, one 64-beat tile back to back).
+     - the three workload figures and their goals in the limits
+   * - 11
+     - A spine register shared by all columns and placed east of column 0 makes
+       column 0's beats double back, so about 1,740 signals cross one section
+       of the spine instead of 1,300.
+     - medium
+     - Column 0 taps the bus ahead of the spine register, which stands at about
+       x = 170 um, so every beat bit crosses each section once. The spine is
+       sized for 1,740 signals all the same.
+     - the global-route congestion map of the top, the spine track count in the
+       floorplan run record
+   * - 12
+     - At 1.5 to 1.7 W/mm\ :sup:`2`, with one source point per bump, the top
+       reads 2.5 to 2.9% of drop, over a 2.0% share. The SRAM view's power
+       is 2.7 to 3.7 mW, and the limits' 2.5 mW comes on top of it.
+     - medium
+     - The shares are 0.5% in the slice and 2.5% in the top. The top is fed at
+       points along the M9 straps under each pad. Idle buffers have their chip
+       enable low, and the power budget is about 160 mW.
+     - the sign-off IR check at both levels, the power figure in the README
+   * - 13
+     - The plan's 50% utilization (cells over the core less the macros) reads
+       about two thirds in the sign-off figure, which counts the macros. Sizing
+       by the wrong one moves the die by about 12%.
+     - medium
+     - The specification's utilization is the placed cells (taps in, fill and
+       decap out, after global placement with scan) over the core area less the
+       macro footprints, measured by a project script.
+     - the floorplan check script in CI, the RTL freeze record
+   * - 14
+     - In stepping B, slices 3 and 7 end on the new east edge, with no
+       room for the east port buffers.
+     - low
+     - A 5 um margin east of the slices stays inside stepping B's outline.
+     - the stepping B strip and kept-pin comparison script
+   * - 15
+     - The block is reset by ``rst_n`` in mid-traffic while the L2 agents keep
+       the beats they still owe. Old beats then match new fetches that reuse
+       their tags, and the cores' fill credits held before the reset are lost.
+     - high
+     - ``rst_n`` is the cluster reset and also resets the L2 port agents and the
+       cores' fill ports. They discard the beats they owe and restart their
+       credits from zero, and each core returns its initial credits after the
+       reset window.
+     - the bench's reset run, reset in mid-traffic
+   * - 16
+     - A core with merging disabled could still merge into a gathering entry of
+       an enabled core, and an entry that named it as a partner would wait for
+       it until its timer expired.
+     - medium
+     - A lookup from a core with ``merge_enable`` clear does no compare. It
+       takes an entry that accepts no merges and is ready at once. Only partners
+       with merging enabled are waited for.
+     - the bench's merge run in both arrival orders, the pending-pipeline model
