@@ -195,7 +195,7 @@ Descriptor flow and rates
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The slice accepts at most one descriptor every two cycles. It keeps
-``QUEUE_DEPTH`` copies outstanding (16 in this build), counted from acceptance
+``QUEUE_DEPTH`` copies outstanding (24 in this build), counted from acceptance
 to the last fill write of the copy. Each accepted descriptor makes exactly one
 lookup in the pending table, and a slice holds at most three descriptors that
 have not yet made their lookup (its input register, its lookup register and the
@@ -298,12 +298,15 @@ beat that completes the count is its last, whatever its index. A data beat whose
 tag has no outstanding fetch on that channel is discarded, and its credit is
 returned as usual.
 
-The block owns 6 return credits on each channel, one for each entry of its
-return FIFO. After the reset window it returns all 6 on ``l2_P_ret_credit``, one
-a cycle, and then one for each beat that leaves the FIFO. A return beat is never
-held up by the slices, so the credit for a beat accepted at edge *e* is driven
-in the cycle after edge *e* + 2. The channel runs at one beat per cycle when the
-L2 agent sends a beat within 3 cycles of seeing a credit.
+The block grants 6 return credits on each channel. After the reset window it
+returns all 6 on ``l2_P_ret_credit``, one a cycle, and then one for each beat
+that leaves its return register. A return beat is never held up by the slices or
+by a configuration packet, so every beat leaves the return register one cycle
+after the port register, and the credit for a beat accepted at edge *e* is
+driven in the cycle after edge *e* + 2. Credits still owed are sent one a cycle,
+so right after the reset window a credit can come a few cycles later than that.
+The channel runs at one beat per cycle when the L2 agent sends a beat within 3
+cycles of seeing a credit.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
