@@ -1,0 +1,106 @@
+# mcc_slice on ASAP7
+
+export PLATFORM = asap7
+export DESIGN_NAME = mcc_slice
+export DESIGN_NICKNAME = mcc_slice
+
+SLICE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(SLICE_FLOW)/../..)
+export FLOW_COMMON := $(PROJECT_ROOT)/flow/common
+
+# synthesis
+# The netlist comes from the project's synthesis step (SYNTH_NETLIST_FILES).
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/mcc_slice.sv
+export SDC_FILE = $(PROJECT_ROOT)/constraints/mcc_slice/func.sdc
+export SLICE_SDC = $(SDC_FILE)
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT
+
+# The flow leaves scan_en free so that shift paths get hold repair (see func.sdc).
+export FLOW_SCAN_FREE = 1
+
+# DFFHQx4 has no scan twin. Scan flops and clock gates stay free for sizing.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN*
+
+# macros
+export SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export ADDITIONAL_LEFS = $(SRAM_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
+
+# floorplan
+# The outline follows from the placed cell area (um2, taps and scan flops in,
+# after global placement), so that the cells take SLICE_UTILIZATION percent of
+# the core outside the two SRAM footprints. The floorplan check prints the
+# area to set here. The middle channel between the SRAM keep-outs carries the
+# write path and the hold-buffer strips, and the rows above the SRAMs carry
+# the queue, the rotator and the fill port.
+export SLICE_CELL_AREA ?= 1536
+export SLICE_UTILIZATION = 50
+export SLICE_ASPECT = 1.2209
+export SLICE_MIN_MIDDLE = 20
+export SLICE_MIN_TOP = 10
+export SRAM_KEEP_OUT = 2
+SLICE_OUTLINE := $(shell tclsh $(SLICE_FLOW)/outline.tcl $(SLICE_CELL_AREA) $(SLICE_UTILIZATION) \
+	$(SLICE_ASPECT) $(SRAM_KEEP_OUT) $(SLICE_MIN_MIDDLE) $(SLICE_MIN_TOP))
+export SLICE_WIDTH = $(word 1,$(SLICE_OUTLINE))
+export SLICE_HEIGHT = $(word 2,$(SLICE_OUTLINE))
+# The rows stop one row short of the north and south edges, so that the rails
+# there lie inside the die and get their vias to the straps.
+export DIE_AREA = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
+export CORE_AREA = 0 $(word 3,$(SLICE_OUTLINE)) $(SLICE_WIDTH) $(word 4,$(SLICE_OUTLINE))
+export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_swap.tcl
+export IO_CONSTRAINTS = $(SLICE_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macros.tcl
+export MACRO_PLACE_HALO = $(SRAM_KEEP_OUT) $(SRAM_KEEP_OUT)
+export MACRO_ROWS_HALO_X = $(SRAM_KEEP_OUT)
+export MACRO_ROWS_HALO_Y = $(SRAM_KEEP_OUT)
+
+# power grid
+# M5 straps, which the pin placement also keeps clear of
+export SLICE_STRAP_WIDTH = 0.12
+export SLICE_STRAP_SPACING = 0.072
+export SLICE_STRAP_PITCH = 5.4
+export SLICE_STRAP_OFFSET = 0.3
+export SLICE_SUPPLY_PIN_LAYER = M6
+export PDN_TCL = $(SLICE_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(SLICE_FLOW)/pdn_pins.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Hold buffers for the SRAM inputs (about five for each) need a strip of this
+# width beside each pin edge, which global placement fills to at most the
+# given density.
+export SRAM_HOLD_STRIP = 6.0
+export SRAM_HOLD_DENSITY = 40
+export PRE_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/hold_room.tcl
+
+# scan chains, stitched by location after global placement
+export SCAN_CHAINS = scan_in[0]:scan_out[0]:clk scan_in[1]:scan_out[1]:clk
+export SCAN_COLUMN_UM = 6
+export SCAN_SYNC_FIRST = *stage1_q*
+export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/global_place_post.tcl
+export PRE_DETAIL_PLACE_TCL = $(SLICE_FLOW)/place_repair.tcl
+
+# clock tree and repair
+# Repair after the tree runs in POST_CTS_TCL, once the SDC has been read again
+# with the tree built, so that the port budgets follow the clock arrival.
+export LAYER_PARASITICS_FILE = $(SLICE_FLOW)/rc.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(SLICE_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(SLICE_FLOW)/cts_post.tcl
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
