@@ -33,9 +33,12 @@ module mcc_timebase (
   logic toggle_sync;
   logic running_sync;
 
+  // The toggle's synchronizer and its edge detector keep tracking through
+  // rst_n. Clearing them would turn a toggle that is high at reset into a
+  // false tick as soon as reset ends.
   mcc_sync u_sync_toggle (
     .clk   (clk),
-    .rst_n (reset_n_q),
+    .rst_n (1'b1),
     .d     (ref_toggle_q),
     .q     (toggle_sync)
   );
@@ -66,13 +69,15 @@ module mcc_timebase (
   end
 
   always_ff @(posedge clk) begin
+    toggle_seen_q <= toggle_sync;
+  end
+
+  always_ff @(posedge clk) begin
     if (!reset_n_q) begin
-      toggle_seen_q <= 1'b0;
       idle_count_q  <= '0;
       tick          <= 1'b0;
       absent        <= 1'b1;
     end else begin
-      toggle_seen_q <= toggle_sync;
       idle_count_q  <= idle_count_next;
       tick          <= tick_now;
       absent        <= !running_sync || (idle_count_next == 7'd64);
