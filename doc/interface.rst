@@ -194,9 +194,13 @@ gets exactly one ``done``.
 Descriptor flow and rates
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slice accepts at most one descriptor every two cycles. It keeps
-``QUEUE_DEPTH`` copies outstanding (24 in this build), counted from acceptance
-to the last fill write of the copy. Each accepted descriptor makes exactly one
+The slice accepts at most one descriptor every two cycles. An accepted
+descriptor waits in the slice's input register until it can take a queue slot,
+and keeps the slot until the last fill write of its copy. There are
+``QUEUE_DEPTH`` slots (20 in this build), so up to ``QUEUE_DEPTH`` + 1 copies
+of one core can be accepted and not complete. A slice cannot use more than 20
+slots, since each slot's copy is either in one of the 16 table entries, in one
+of the two registers ahead of the table, or in one of its two landing buffers. Each accepted descriptor makes exactly one
 lookup in the pending table, and a slice holds at most three descriptors that
 have not yet made their lookup (its input register, its lookup register and the
 top's lookup register). While every core has a descriptor waiting, the rate of

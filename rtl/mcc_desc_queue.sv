@@ -4,7 +4,7 @@
 // offers it to the top, unless its phase is still waiting for its done pulse. A
 // slot keeps the fields that the rotator needs until the copy's last fill write.
 module mcc_desc_queue #(
-  parameter int QUEUE_DEPTH = 24
+  parameter int QUEUE_DEPTH = 20
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -134,7 +134,10 @@ module mcc_desc_queue #(
   logic lookup_valid_q;
   logic lookup_free;
 
-  assign lookup_free = !lookup_valid_q || lookup_ready;
+  // The lookup register must be empty already. Letting a lookup taken in this
+  // cycle make room would put lookup_ready, which arrives late over the spine,
+  // in front of the whole enqueue and phase count update.
+  assign lookup_free = !lookup_valid_q;
   assign enqueue = input_valid_q && slot_free_q && lookup_free && !phase_blocked[input_phase];
 
   assign enqueue_valid = enqueue;

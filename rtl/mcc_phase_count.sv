@@ -4,7 +4,7 @@
 // completes when its count is zero, and a done pulse is sent for it. The phase
 // stays blocked for new descriptors until that pulse has gone out.
 module mcc_phase_count #(
-  parameter int QUEUE_DEPTH = 24
+  parameter int QUEUE_DEPTH = 20
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -4,7 +4,7 @@
 // shared-memory rows and written out under the core's fill credits, and the
 // per-phase byte counters raise done when a barrier phase has been written.
 module mcc_slice #(
-  parameter int QUEUE_DEPTH = 24
+  parameter int QUEUE_DEPTH = 20
 ) (
   input  logic         clk,
   input  logic         rst_n,
