@@ -1,0 +1,50 @@
+# Spine units where the data flow puts them, then a first placement for the scan order
+source $::env(TOP_OUTLINE_SCRIPT)
+source [file join [file dirname $::env(TOP_OUTLINE_SCRIPT)] regions.tcl]
+set plan [outline::from_db]
+set block [ord::get_db_block]
+lassign [dict get $plan die] die_x0 die_y0 die_x1 die_y1
+set spine [dict get $plan spine]
+
+proc cells_named {block pattern} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} { lappend found $inst }
+  }
+  return $found
+}
+
+# A box as tall as the spine, centred on x, wide enough for the cells at the density.
+proc spine_box {block instances x density spine} {
+  lassign $spine x0 y0 x1 y1
+  set area 0.0
+  foreach inst $instances {
+    set master [$inst getMaster]
+    set area [expr {$area + [$block dbuToMicrons [$master getWidth]] * [$block dbuToMicrons [$master getHeight]]}]
+  }
+  set width [expr {max(4.0, $area / ($density * ($y1 - $y0)))}]
+  list [expr {$x - $width / 2}] $y0 [expr {$x + $width / 2}] $y1
+}
+
+# The pending table sits in the middle of the spine, at the channel between columns 1
+# and 2, with the lookup registers and arbiter that close its one-cycle merge loop.
+lassign [outline::slice_origin $plan 1] column1_x
+set table_x [expr {$column1_x + [dict get $plan slice_width] + [dict get $plan channel] / 2}]
+set table [concat [cells_named $block u_pending.*] [cells_named $block u_lookup_arb.*]]
+guide $block pending_table INCLUSIVE [spine_box $block $table $table_x 0.5 $spine] $table
+
+# The spine register stands about 170 um from the west edge, so that no stage of the
+# return path has more than about 270 um of wire.
+set spine_register [concat [cells_named $block u_xbar.spine_*] [cells_named $block u_xbar.gen_spine*]]
+guide $block spine_register INCLUSIVE [spine_box $block $spine_register 170.0 0.5 $spine] $spine_register
+
+# pass-through stages about 150 um from each end
+set pass_in [cells_named $block u_passthru.east_stage_q*]
+set pass_out [cells_named $block u_passthru.west_stage_q*]
+guide $block pass_in INCLUSIVE [spine_box $block $pass_in [expr {$die_x1 - 150.0}] 0.5 $spine] $pass_in
+guide $block pass_out INCLUSIVE [spine_box $block $pass_out [expr {$die_x0 + 150.0}] 0.5 $spine] $pass_out
+
+# The flow skips its own placement without ports, since every pin is placed. This
+# one only orders the scan chains, and the timing-driven placement starts afresh.
+global_placement -skip_io -density [place_density_with_lb_addon]
+source $::env(FLOW_COMMON)/scan_stitch.tcl

@@ -1,0 +1,97 @@
+# mcc_top: synthesis with the slice as a hardened block, floorplan, placement, early checks, picture
+
+TOP_BUILD := build/top
+TOP_REAL := $(realpath build)/top
+TOP_STEPPING ?= a
+TOP_RTL ?= $(addprefix rtl/,mcc_top.sv mcc_lookup_arb.sv mcc_pending.sv mcc_timebase.sv mcc_cfg.sv \
+	mcc_l2_req.sv mcc_l2_ret.sv mcc_xbar.sv mcc_xbar_tap.sv mcc_passthru.sv mcc_reset_pipe.sv \
+	mcc_clock_gate.sv mcc_sync.sv mcc_slice.sv)
+TOP_SDC := constraints/mcc_top/func.sdc
+TOP_CONFIG := $(CURDIR)/flow/mcc_top/config.mk
+TOP_TOML := signoff/mcc_top.toml
+
+# the slice's abstract and timing views, as the slice flow writes them
+TOP_SLICE_VIEWS ?= build/slice/abstract
+TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/mcc_slice.lef
+TOP_SLICE_LIB_SLOW ?= $(TOP_SLICE_VIEWS)/mcc_slice_slow.lib
+TOP_SLICE_LIB_FAST ?= $(TOP_SLICE_VIEWS)/mcc_slice_fast.lib
+
+TOP_ASAP7 := $(FLOW_HOME)/platforms/asap7
+TOP_VT := L R
+TOP_SS_LIBS = $(foreach vt,$(TOP_VT),\
+	$(TOP_ASAP7)/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+	$(TOP_ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+	$(TOP_ASAP7)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+	$(TOP_ASAP7)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+	$(TOP_ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+TOP_LEFS = $(TOP_ASAP7)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,$(TOP_VT),$(TOP_ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Synthesis maps to plain flip-flops that have a scan twin; the swap after the
+# floorplan makes them scan flops.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
+
+# synthesis
+TOP_NETLIST := $(TOP_BUILD)/synth/mcc_top.v
+
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOP_SLICE_LIB_SLOW) $(TOP_SLICE_LEF)
+	mkdir -p $(@D)
+	SYNTH_TOP=mcc_top SYNTH_OUT=$(@D) SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) \
+	SYNTH_LIBS="$(TOP_SS_LIBS)" SYNTH_MACRO_LIBS="$(TOP_SLICE_LIB_SLOW)" \
+	SYNTH_LEFS="$(TOP_LEFS) $(TOP_SLICE_LEF)" SYNTH_DONT_USE="$(TOP_DONT_USE)" \
+	SYNTH_THREADS=$(PNR_THREADS) SYNTH_PARAMETERS="" SYNTH_BLACKBOXES=mcc_slice \
+	$(SYNTHESIZE) > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
+	grep -h "FLOW-040" $(@D)/synth.log || true
+
+.PHONY: top-synth
+top-synth: $(TOP_NETLIST)
+
+# floorplan and placement, always from the netlist
+TOP_WORK := $(TOP_REAL)/orfs
+TOP_RESULTS := $(TOP_WORK)/results/asap7/mcc_top/$(TOP_STEPPING)
+TOP_LOGS := $(TOP_WORK)/logs/asap7/mcc_top/$(TOP_STEPPING)
+TOP_PNR = $(PNR_FLOW) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) STEPPING=$(TOP_STEPPING) \
+	TOP_BUILD_DIR=$(TOP_REAL) SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP_NETLIST) \
+	SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) SLICE_LIB_SLOW=$(abspath $(TOP_SLICE_LIB_SLOW)) \
+	SLICE_LIB_FAST=$(abspath $(TOP_SLICE_LIB_FAST)) \
+	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+.PHONY: top-start
+top-start: $(TOP_NETLIST)
+	rm -rf $(TOP_RESULTS) $(TOP_LOGS) $(TOP_WORK)/objects/asap7/mcc_top/$(TOP_STEPPING) \
+		$(TOP_WORK)/reports/asap7/mcc_top/$(TOP_STEPPING)
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+
+.PHONY: top-floorplan
+top-floorplan: top-start
+	$(TOP_PNR) floorplan
+	$(TOP_PNR) -j $(PNR_THREADS) all_defs
+
+.PHONY: top-place
+top-place: top-start
+	$(TOP_PNR) place
+	$(TOP_PNR) -j $(PNR_THREADS) all_defs
+	CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_SDC=$(CURDIR)/$(TOP_SDC) \
+	CHECK_LIBS="$(TOP_SS_LIBS) $(abspath $(TOP_SLICE_LIB_SLOW))" \
+	$(call PNR_SCRIPT,flow/common/place_checks.tcl) \
+	> $(TOP_LOGS)/3_checks.log 2>&1 || (cat $(TOP_LOGS)/3_checks.log; exit 1)
+	tail -3 $(TOP_LOGS)/3_checks.log
+
+# sign-off's constraint and tap checks on the placed layout
+.PHONY: top-early
+top-early:
+	test -f $(TOP_RESULTS)/3_place.odb.def || (echo "top-early: no placed DEF, run make top-place"; exit 1)
+	signoff run $(TOP_TOML) -D stepping=$(TOP_STEPPING) -D slice_views=$(TOP_SLICE_VIEWS) --early $(TOP_RESULTS)/3_place.odb.def \
+		--out $(TOP_BUILD)/early
+
+# picture of the placed layout
+.PHONY: top-picture
+top-picture:
+	test -f $(TOP_RESULTS)/3_place.odb.def || (echo "top-picture: no placed DEF, run make top-place"; exit 1)
+	mkdir -p $(TOP_BUILD)/picture
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_LEFS) $(abspath $(TOP_SLICE_LEF))" \
+	PICTURE_DEF=$(TOP_RESULTS)/3_place.odb.def PICTURE_PNG=$(TOP_BUILD)/picture/mcc_top_place.png \
+	openroad -no_init -exit flow/common/picture.tcl > $(TOP_BUILD)/picture/picture.log 2>&1 \
+		|| (tail -20 $(TOP_BUILD)/picture/picture.log; exit 1)
