@@ -405,6 +405,8 @@ not issued in that cycle. With ``merge_enable[c]`` set:
   at zero and its expected set made from its partners;
 - with no hit and no free entry, the table is full. The lookup waits, and the
   oldest gathering entry is made ready to issue as if its timer had expired.
+  The waiting lookup keeps the table's lookup slot until it is placed, so it
+  cannot be overtaken by other slices' lookups.
 
 With ``merge_enable[c]`` clear the lookup does no compare. It takes a free entry
 that accepts no merges and is ready to issue at once, or waits as above.
@@ -417,8 +419,9 @@ Issue. A gathering entry is ready when every core in its expected set that has
 table forced it. An entry that accepts no merges is ready at once. A ready entry
 issues when every slice in its mask has a free landing buffer and is the
 destination of no issued fetch. At most one entry issues a cycle, the oldest
-that can. A younger entry may not issue to a slice that the oldest ready but
-blocked entry waits for. At issue each destination slice gets one of its free
+that can. A younger entry may not issue to any slice in the mask of the oldest
+ready entry that cannot issue, so a broadcast tile is not overtaken by unicast
+tiles that take its slices one at a time. At issue each destination slice gets one of its free
 landing buffers, and the request goes to the L2 port with fewer beats
 outstanding, port 0 on a tie. The entry is freed when its last beat has passed
 the crossbar, and its tag may be issued again from the next cycle.
