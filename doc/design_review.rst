@@ -7,7 +7,11 @@ ordinary operation, limits with errors and mode changes, or budgets. A fault
 counted only when it was shown with a failing case worked through the plan step
 by step. Every case below was fixed in the plan, and the *Monocacy-MCC
 specification* and the *Monocacy-MCC interface* carry the fixes. Cases 15 and 16
-were added after the first round.
+were added after the first round. Cases 17 and 18 come from the pipeline model
+and case 19 from the bench.
+
+A bench run named below is one of the runs of the top-level testbench, and
+``make model`` runs the two Murphi models.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +31,8 @@ were added after the first round.
      - high
      - Entries are free, gathering or issued. A lookup is compared only with
        gathering entries, leaving out the one that issues in that cycle.
-     - the bench's merge run (late partner after a timeout, partner in the
-       expiry cycle, two fetches each), the pending-pipeline model
+     - the bench's ``merge`` run (late partner after a timeout, a partner in
+       each cycle around the expiry), the pipeline model in ``make model``
    * - 2
      - Core 0 asks for 256 bytes of a tile and core 1 for 2048 bytes of it. The
        merged fetch carries 8 beats and slice 1 waits forever, or slice 0
@@ -37,8 +41,8 @@ were added after the first round.
      - A merge raises the beat count to the larger length. Each slice lands the
        whole fetch, writes and counts only its own bytes, and ends landing on
        the fetch's last beat.
-     - the bench's merge run, unequal lengths in both orders, with rows and byte
-       masks checked
+     - the bench's ``merge`` run, unequal lengths in both orders, with rows
+       and byte masks checked
    * - 3
      - The table fills with gathering entries whose partners queue behind a
        lookup that cannot allocate. With ``ref_rst_n`` held or ``ref_clk``
@@ -47,8 +51,9 @@ were added after the first round.
      - A lookup that finds the table full forces the oldest gathering entry to
        issue. While the time base is absent (in reset, or no tick for 64 cycles)
        all timers count as expired.
-     - the bench's table-full run, with ``ref_rst_n`` held and with ``ref_clk``
-       stopped, the message model's deadlock check
+     - the bench's ``table_full`` run, with ``ref_rst_n`` held and with
+       ``ref_clk`` stopped, the message model's deadlock check in
+       ``make model``
    * - 4
      - With the reset pipelined by distance, slice 3 keeps ``core3_req_ready``
        high for two cycles after the top's lookup register is in reset, and a
@@ -57,9 +62,10 @@ were added after the first round.
      - high
      - One reset pipeline depth to all units, so the whole block enters and
        leaves reset in one stated cycle. The pass-through stages have no reset.
-     - the bench's reset run (``rst_n`` alone in mid-traffic at every cycle
-       offset, an access in the first cycle after reset, pass-through data
-       checked through the reset)
+     - the bench's ``reset_core`` run (``rst_n`` alone at every cycle offset
+       of a transfer and in mid-traffic, an access in the first cycle after
+       reset) and ``reset_both`` run, with the pass-through data checked
+       through every reset of every run
    * - 5
      - Core 0 ends phase 0 while copy A is still gathering, then ends phase 0
        again with copy B. One counter sees both, raises one ``done``, and the
@@ -67,7 +73,8 @@ were added after the first round.
      - high
      - The slice holds ``coreC_req_ready`` low for a descriptor whose phase has
        seen its last copy and has not completed. The interface states the rule.
-     - the bench's phase run, checking the stall and one ``done`` per barrier
+     - the bench's ``merge`` run (a phase reused before its ``done``),
+       checking the stall and one ``done`` per barrier
    * - 6
      - With the L2 port chosen by an address bit, both return FIFOs settle into
        the same order of slices and one channel always waits, giving about
@@ -76,8 +83,9 @@ were added after the first round.
      - A slice is the destination of one issued fetch at most, so masks in
        flight are disjoint and the crossbar never arbitrates. A fetch goes to
        the port with fewer beats outstanding.
-     - the workload figure ``l2_beats_per_kcycle`` of at least 1900, a bench
-       assertion that no slice is offered two beats in one cycle
+     - the figure ``l2_beats_per_kcycle`` of the bench's ``workload`` run
+       (2000 against the limit of 1900), and the crossbar taps' assertion,
+       checked in every run, that at most one channel matches a slice
    * - 7
      - Slices 1 to 7 stream unicast tiles while all cores want tile W. W needs
        all slices free at once and does not issue (28,000 cycles in a cycle
@@ -85,8 +93,8 @@ were added after the first round.
      - high
      - Entries issue in age order, and a younger entry may not take a slice
        that the oldest blocked entry waits for.
-     - the bench's broadcast run (broadcast among unicast streams, bounded
-       wait), liveness in the pending-pipeline model
+     - the bench's ``broadcast`` run (broadcast among unicast streams,
+       bounded wait), liveness of the pipeline model in ``make model``
    * - 8
      - Core 0 asks twice for tile T, and the second copy takes an entry of its
        own. Core 1's single request hits both entries and merges into both, so
@@ -94,8 +102,8 @@ were added after the first round.
      - high
      - A lookup merges into the lowest-index gathering hit whose bit for that
        core is clear, and into that one only.
-     - the bench's merge run (the same core twice, then one partner), the
-       pending-pipeline model with two entries of one key
+     - the bench's ``merge`` run (the same core twice, then one partner), the
+       pipeline model with two entries of one key in ``make model``
    * - 9
      - The return path's second stage, at the west edge, needs each beat's mask
        from the table about 250 um away, about 480 um of wire in one cycle.
@@ -103,8 +111,9 @@ were added after the first round.
      - The return path looks up no mask. The taps compare tags with records
        written at issue, and the beat-count table stands beside the return
        channel.
-     - placed timing of the top's return path, an assertion of the 6-cycle
-       bound
+     - placed timing of the top's return path, the return-latency assertion
+       in every run, and the latency of each column in the bench's ``timing``
+       run
    * - 10
      - Holding a buffer from issue to drain gives a slice at most
        128 / (*R* + 139) beats a cycle. The slice and lookup figures as first
@@ -113,7 +122,8 @@ were added after the first round.
      - The specification states the sustained bounds, and the three figures are
        defined over stated windows and traffic (pairs streaming at *R* = 40, a
        burst of 128 lookups, one 64-beat tile back to back).
-     - the three workload figures and their goals in the limits
+     - the three figures of the bench's ``workload`` run and their goals in
+       the limits
    * - 11
      - A spine register shared by all columns and placed east of column 0 makes
        column 0's beats double back, so about 1,740 signals cross one section
@@ -121,9 +131,10 @@ were added after the first round.
      - medium
      - Column 0 taps the bus ahead of the spine register, which stands at about
        x = 170 um, so every beat bit crosses each section once. The spine is
-       sized for 1,740 signals all the same.
-     - the global-route congestion map of the top, the spine track count in the
-       floorplan run record
+       sized for 1,740 signals all the same, on 65% of the M4 and M6 tracks
+       (73.44 um), since a trial global route with the planned 60 um
+       overflowed.
+     - the global route of the top and its overflow in the run records
    * - 12
      - At 1.5 to 1.7 W/mm\ :sup:`2`, with one source point per bump, the top
        reads 2.5 to 2.9% of drop, over a 2.0% share. The SRAM view's power
@@ -141,7 +152,7 @@ were added after the first round.
      - The specification's utilization is the placed cells (taps in, fill and
        decap out, after global placement with scan) over the core area less the
        macro footprints, measured by a project script.
-     - the floorplan check script in CI, the RTL freeze record
+     - the floorplan check script in CI, the run records
    * - 14
      - In stepping B, slices 3 and 7 end on the new east edge, with no
        room for the east port buffers.
@@ -157,7 +168,8 @@ were added after the first round.
        cores' fill ports. They discard the beats they owe and restart their
        credits from zero, and each core returns its initial credits after the
        reset window.
-     - the bench's reset run, reset in mid-traffic
+     - the bench's ``reset_core`` run, reset in mid-traffic with the L2
+       agents dropping the beats they owe
    * - 16
      - A core with merging disabled could still merge into a gathering entry of
        an enabled core, and an entry that named it as a partner would wait for
@@ -166,4 +178,37 @@ were added after the first round.
      - A lookup from a core with ``merge_enable`` clear does no compare. It
        takes an entry that accepts no merges and is ready at once. Only partners
        with merging enabled are waited for.
-     - the bench's merge run in both arrival orders, the pending-pipeline model
+     - the bench's ``config`` run (merging disabled, before and after an
+       enabled partner), the pipeline model in ``make model``
+   * - 17
+     - Read narrowly, the fix of case 7 keeps a younger entry off only the
+       slices that the oldest blocked entry is still short of. In the pipeline
+       model entry 0 holds tile A for slices 0 and 1 and waits for a buffer of
+       slice 0. Younger unicast entries issue to slice 1 until its buffers are
+       taken, then slice 0 frees a buffer and a new unicast entry takes it. The
+       two slices trade places without end, and entry 0 never finds both open
+       in one cycle.
+     - high
+     - A younger entry may not issue to any slice in the mask of the oldest
+       ready entry that cannot issue.
+     - the bench's ``broadcast`` run, the pipeline model in ``make model``
+       (the narrow rule brings the trace back)
+   * - 18
+     - A lookup finds the table full and waits. If the round-robin grant moves
+       on, the waiting lookup is refused in the cycle in which an entry frees,
+       the next slice's lookup takes that entry, and the pattern repeats, so
+       one core never gets an entry.
+     - high
+     - A lookup that waits on a full table keeps the table's lookup slot until
+       it is placed.
+     - the pipeline model in ``make model``, the bench's ``table_full`` run
+   * - 19
+     - ``rst_n`` cleared the time base's toggle synchronizer and its change
+       detector while the ``ref_clk`` side ran on. A toggle that was high at
+       the end of the reset then looked like a change, and the false tick
+       expired a gathering timer one ``ref_clk`` period early.
+     - medium
+     - The toggle's synchronizer and change detector have no reset and keep
+       tracking the toggle through ``rst_n``.
+     - the bench's ``config`` run (defaults after a ``rst_n`` that ends at
+       several phases of ``ref_clk``, with the toggle at either value)

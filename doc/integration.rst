@@ -4,8 +4,8 @@ Monocacy-MCC integration notes
 Monocacy-MCC (``mcc_top``) is one hard block in each processing cluster. It sits
 between the cluster's eight cores and its two L2 port agents, and a 288-bit bus
 between the neighbouring clusters crosses it from east to west. The block is
-built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C. Stepping A is 544.4 x 240 um,
-and stepping B is 490 x 240 um.
+built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C. Stepping A is
+484.92 x 222.48 um, and stepping B is 436.428 x 222.48 um.
 
 The port-level contract is the *Monocacy-MCC interface*, and the budgets and
 floorplan are in the *Monocacy-MCC specification*. This note collects what the
@@ -32,14 +32,23 @@ L2 port agents
 
 An agent sends a return beat only while it holds a credit. After the reset
 window the block returns 6 credits on each channel, one a cycle, and then one
-for each beat that leaves its return FIFO. The channel runs at one beat a cycle
-only if the agent sends a beat within 3 cycles of seeing a credit. Each beat of
-a fetch must come back once, on the return channel of the port that took its
-request, in any order. Configuration packets (``timeout`` and ``merge_enable``)
-arrive on the same channels and use credits like data beats.
+for each beat that leaves its return register. The block holds no beat back,
+since nothing behind the return register stalls, so every beat leaves it one
+cycle after the port register. The 6 credits bound how far the agent may send
+ahead of the credit returns and cover the round trip, so the channel runs at one
+beat a cycle if the agent sends a beat within 3 cycles of seeing a credit. Each
+beat of a fetch must come back once, on the return channel of the port that took
+its request, in any order. Configuration packets (``timeout`` and
+``merge_enable``) arrive on the same channels and use credits like data beats.
 
 Cores
 ~~~~~
+
+A slice accepts at most one descriptor every two cycles. It keeps 20 copies in
+its queue (``QUEUE_DEPTH``) and one more in its input register, so a core can
+have up to 21 copies accepted and not complete. ``coreC_req_ready`` then stays
+low until a copy completes. It is also low through the reset window, and it can
+be high in the first cycle after the window.
 
 A core may give its slice up to 15 fill credits. With 15 credits the fill port
 keeps one write a cycle if the core returns each credit within about 12 cycles
@@ -118,10 +127,11 @@ Pins
    * - south
      - ``core4_*`` to ``core7_*``, each group over its slice
    * - west
-     - ``l2_0_*``, ``l2_1_*``, ``pt_out``, and ``clk``, ``ref_clk``, ``rst_n``,
-       ``ref_rst_n`` and ``scan_*`` within the spine's height
+     - ``l2_0_*`` above the spine and ``l2_1_*`` below it, and ``pt_out``,
+       ``clk``, ``ref_clk``, ``rst_n``, ``ref_rst_n`` and ``scan_*`` within the
+       spine's height
    * - east
-     - ``pt_in``, within the spine's height
+     - ``pt_in``, each bit level with its ``pt_out`` bit
 
 The pin order file of each stepping gives each pin's edge, layer and position.
 The block routes signals on M1 to M7.
@@ -131,18 +141,19 @@ Power
 
 M8 and M9 carry the block's power mesh, which the chip's bumps feed at points
 along the M9 straps under each pad, with the bumps of each rail about 50 um
-apart. The block draws about 160 mW. Its static IR drop is held to 2.5% of the
-supply in the top and 0.5% in the slices, and the chip's drop comes on top of
-that.
+apart. By estimate the block draws about 140 mW, and its grid was planned for
+160 mW. Its static IR drop is held to 2.5% of the supply in the top and 0.5% in
+the slices, and the chip's drop comes on top of that.
 
 Port budgets
 ------------
 
 Each port is timed with 400 ps (core ports), 550 ps (L2 ports and ``rst_n``) or
 500 ps (pass-through) outside the block in the functional mode, and 2.5 ns on
-the scan ports in scan shift. Budgets count from the mean clock arrival at the
-block's port registers. The block assumes a BUFx2_ASAP7_75t_R driver and a 4 fF
-load on each port. The neighbour's logic must fit the rest of the 1 ns cycle.
+the scan ports in scan shift. ``ref_rst_n`` has half a ``ref_clk`` period
+(10 ns). Budgets count from the mean clock arrival at the block's port
+registers. The block assumes a BUFx2_ASAP7_75t_R driver and a 4 fF load on each
+port. The neighbour's logic must fit the rest of the 1 ns cycle.
 
 Hand-off views
 --------------
@@ -158,7 +169,7 @@ layouts.
    * - GDS
      - the top with the eight slices merged in
    * - LEF
-     - abstract of ``mcc_top``, and of ``mcc_slice``
+     - abstract of ``mcc_top``, and of ``mcc_slice`` (90.72 x 69.12 um)
    * - Liberty
      - timing views of each level at SS, TT and FF
    * - netlist
@@ -177,11 +188,11 @@ Stepping B
 ----------
 
 In stepping B the tensor-memory block east of this one takes a full-height
-strip, 10% of stepping A's width, along the east edge. Stepping B is stepping A
-with that strip cut off. The die becomes 490 um wide, and the ``pt_in`` pins
-move west with the edge by the strip's width, keeping their order and pitch. The
-north, south and west pins keep their absolute positions, and so do the slices
-and their core pins. The RTL is unchanged and the netlist is equivalent to
+strip, 10% of stepping A's width (48.492 um), along the east edge. Stepping B is
+stepping A with that strip cut off. The die becomes 436.428 um wide, and the
+``pt_in`` pins move west with the edge by the strip's width, keeping their order
+and pitch. The north, south and west pins keep their absolute positions, and so
+do the slices and their core pins. The RTL is unchanged and the netlist is equivalent to
 stepping A's. No slice is rehardened, so both steppings use the same slice
 views. The budgets above hold in both, and the pass-through keeps its two
 cycles.

@@ -34,7 +34,9 @@ Clocks and resets
 ``rst_n`` passes through a reset pipeline of three registers before it reaches
 any unit, and every unit of the top and of every slice sees the same depth. If
 ``rst_n`` is sampled low at edge *k*, every ``clk`` register of the block is
-cleared at edge *k* + 3, and it stays in reset through the edge three cycles
+cleared at edge *k* + 3 (the slices' ready, fill valid and done outputs at edge
+*k* + 2, and the time base's synchronizer not at all, so that it gives no false
+tick when the reset ends), and it stays in reset through the edge three cycles
 after the last edge at which ``rst_n`` is sampled low. We call the cycles in
 which the internal reset is active the *reset window*. During the reset window
 every ready and credit output is low, every valid output is low, and no input

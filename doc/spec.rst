@@ -32,9 +32,11 @@ The slice units, in data-flow order:
    * - unit
      - function
    * - ``mcc_desc_queue``
-     - Accepts at most one descriptor every two cycles, sends one lookup to the
-       top for each and keeps up to ``QUEUE_DEPTH`` copies, with the fields that
-       landing and the rotator need.
+     - Accepts at most one descriptor every two cycles into its input
+       register, sends one lookup to the top for each and keeps up to
+       ``QUEUE_DEPTH`` copies, with the fields that landing and the rotator
+       need. A descriptor moves into a slot and the lookup register only when
+       the lookup register is already empty.
    * - ``mcc_landing``
      - Two ``mcc_sram_64x256`` buffers used in turn. Beats are written into one
        at their beat index while the rotator reads the other, so neither
@@ -64,10 +66,10 @@ The top units, from the west edge eastwards:
    * - ``mcc_reset_pipe``
      - Stages 1 and 2 of the reset pipeline.
    * - ``mcc_l2_ret`` (two)
-     - Port register, six-entry return FIFO with its credits, and header decode
-       of one return channel. It keeps the beat count of each fetch issued to
-       its port, marks the fetch's last beat and tells the table to free the
-       entry. Configuration packets go to ``mcc_cfg`` and do not reach the
+     - Port register, header decode and return register of one return channel,
+       with its 6 credits. It keeps the beat count of each fetch issued to its
+       port, marks the fetch's last beat and tells the table to free the entry.
+       Configuration packets go to ``mcc_cfg`` and do not reach the
        crossbar.
    * - ``mcc_cfg``
      - The ``timeout`` and ``merge_enable`` registers.
@@ -78,7 +80,7 @@ The top units, from the west edge eastwards:
    * - ``mcc_timebase``
      - A toggle and a running flag in the ``ref_clk`` domain, and their
        synchronizers into ``clk``. It gives one tick per ``ref_clk`` period and
-       flags the time base as absent.
+       flags the time base as absent. The toggle's synchronizer has no reset.
    * - ``mcc_xbar``
      - Carries both return channels east along the spine. The tap of each column
        holds, for each of its two slices, the channel, tag, landing buffer and
@@ -88,19 +90,23 @@ The top units, from the west edge eastwards:
        crossbar needs no arbitration.
    * - ``mcc_lookup_arb``
      - A lookup register for each slice, placed beside the table, and the
-       round-robin choice of one lookup a cycle.
+       round-robin choice of one lookup a cycle. A lookup that waits on a full
+       table keeps the grant until it is placed.
    * - ``mcc_pending``
      - The 16-entry pending table in flops. It applies the lookup, merge, timer
        and issue rules of the *Monocacy-MCC interface*, reserves a landing
        buffer in each destination at issue and hands the fetch to the port with
-       fewer beats outstanding (port 0 on a tie).
+       fewer beats outstanding (port 0 on a tie). The oldest ready entry that
+       cannot issue keeps younger entries off every slice in its mask.
    * - ``mcc_passthru``
      - The two flop stages of the pass-through bus, without reset.
 
-A slice is about 21,000 cells. The top's registers alone come to roughly 11,000
-flops (return FIFOs 3,200, tap registers 2,150, pending table 2,000, request
-queues 800, pass-through 580, and the port, spine and lookup registers), so the
-top will be nearer 20,000 cells than the first estimate of 16,000.
+A slice has about 8,500 placed cells at the chosen queue depth, far fewer than
+the 21,000 first estimated. Synthesis gives the top about 26,000 cells, about
+8,400 of them flops (tap registers 2,150, pending table 2,000, request queues
+800, pass-through 576, and the port, return, spine and lookup registers). The
+block then comes to about 95,000 placed cells, well inside the specification's
+upper sizes for both levels.
 
 Clock gates, synchronizers and SRAMs stand behind wrappers: ``mcc_clock_gate``
 (ICGx1_ASAP7_75t_R, with ``scan_en`` on its test enable), ``mcc_sync`` (two
@@ -111,10 +117,35 @@ Queue depth
 ~~~~~~~~~~~
 
 ``QUEUE_DEPTH`` is the sizing parameter. It sets how many copies a slice keeps
-outstanding, and it moves the slice's size more than anything else. This build
-uses 16. Depths from 12 to 24 are supported, and the 5-bit slot fields at the
-slice boundary cover that range. The cell count at the chosen depth is recorded
-in the run records after the first synthesis.
+outstanding, and this build uses 20. A slice cannot use more slots than that,
+because each copy that holds a slot is in one of three places:
+
+- one of the 16 pending-table entries,
+- the slice's lookup register or the top's lookup register for the slice,
+- one of the slice's two landing buffers.
+
+One more accepted descriptor can wait in the input register without a slot, so
+a core can have up to 21 copies accepted and not complete (*Monocacy-MCC
+interface*, "Descriptor flow and rates"). A deeper queue would add cells that
+are never used.
+
+The depth moves the slice's size less than the plan assumed. Quick placements
+of the slice gave the counts below (the run records). The 5-bit slot fields at
+the slice boundary cover every depth up to 32.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``QUEUE_DEPTH``
+     - placed cells per slice
+   * - 12
+     - 8,033
+   * - 16
+     - 8,182
+   * - 24
+     - 8,753
+   * - 20 (this build)
+     - about 8,500
 
 Partition boundary
 ------------------
@@ -138,7 +169,9 @@ clock, reset and scan pins.
    * - ``rst_n``
      - in
      - 1
-     - stage 2 of the top's reset pipeline. The slice adds stage 3.
+     - stage 2 of the top's reset pipeline. It resets ``core_req_ready``,
+       ``core_fill_valid`` and ``core_done_valid``, and the slice adds stage 3
+       for the rest.
    * - ``scan_en``
      - in
      - 1
@@ -176,7 +209,8 @@ clock, reset and scan pins.
      - in
      - 1
      - the top's lookup register for this slice is empty. A lookup moves at an
-       edge where valid and ready are high.
+       edge where valid and ready are high. It does not enter the slice's
+       enqueue decision.
    * - ``lookup_tile``, ``lookup_phase``
      - out
      - 35, 2
@@ -263,8 +297,8 @@ about 40 ps of that, and the wires inside the table (about 60 um across) about
 
    * - branch of the loop
      - gate levels
-   * - issue choice (ready entries, oldest ready entry, slices it reserves,
-       oldest entry that can issue)
+   * - issue choice (ready entries, oldest ready entry, the whole mask it
+       reserves when it cannot issue, oldest entry that can issue)
      - about 18
    * - key fan-out, 35-bit tile and 2-bit phase compare, two lowest hits
        (in parallel with the issue choice)
@@ -278,6 +312,19 @@ about 40 ps of that, and the wires inside the table (about 60 um across) about
 
 This leaves about three gate levels, about 90 ps. SLVT is kept for this loop if
 the placed design falls short.
+
+Slice enqueue
+~~~~~~~~~~~~~
+
+A descriptor leaves the slice's input register for a queue slot and the lookup
+register in one cycle. The move also updates the phase counters. We let it
+happen only when the lookup register is already empty, and not when a lookup
+leaves it in the same cycle. ``lookup_ready`` comes from the top over the spine
+and arrives late, and with it in the enqueue decision the path ran through about
+20 gate levels to the slot, lookup and phase registers. While the top's lookup
+register for the slice is free, the slice's register empties in the cycle after
+it is loaded, which keeps pace with one acceptance every two cycles. A cycle is
+lost only when a lookup had to wait for the top's register.
 
 Return path
 ~~~~~~~~~~~
@@ -296,8 +343,8 @@ which a beat is accepted into the L2 port register (edge 1).
      - port register
      - port register
    * - 2
-     - return FIFO and header decode
-     - return FIFO and header decode
+     - header decode and return register
+     - header decode and return register
    * - 3
      - spine register (x about 170 um)
      - column tap register
@@ -311,18 +358,26 @@ which a beat is accepted into the L2 port register (edge 1).
      - SRAM write
      -
 
-Column 0 taps the bus ahead of the spine register, which stands west of column
-1's tap, so every beat bit crosses each section of the spine once. The longest
-wire of any stage is from the spine register to the tap of column 3, about
-265 um. A buffered M4 wire of 270 um takes about 170 ps at SS, which leaves each
-stage more than half the period for its logic.
+The plan had a six-entry return FIFO at edge 2. Nothing behind it ever stalls,
+because a slice is the destination of one fetch at most and its landing buffer
+takes a beat every cycle, so a single return register does the same work. Every
+beat leaves it one cycle after the port register, and the credits only bound
+how far the L2 agent may send ahead (see Credits).
+
+Column 0 taps the bus ahead of the spine register, which stands at about
+x = 170 um, west of the middle of column 1 where its tap meets the slice pins.
+Every beat bit therefore crosses each section of the spine once. The longest
+wire of any stage runs from the spine register to the tap of column 3, whose
+slice pins are centred at about x = 385 um, so it is about 215 um. A buffered M4
+wire of 270 um takes about 170 ps at SS, which leaves each stage more than half
+the period for its logic.
 
 The beat count of a fetch is written at issue into a table beside the return
-channel of its port. The table counts the beats as they leave the FIFO and marks
-the last one. The pending entry is freed, and the busy bits of its slices
-cleared, in the cycle after the last beat is in the tap registers. No mask is
-looked up on the return path, since the taps compare tags with the records
-written at issue.
+channel of its port. The table counts the beats as they leave the port register
+and marks the last one. The pending entry is freed, and the busy bits of its
+slices cleared, in the cycle after the last beat is in the tap registers. No
+mask is looked up on the return path, since the taps compare tags with the
+records written at issue.
 
 Reset pipeline
 ~~~~~~~~~~~~~~
@@ -331,13 +386,23 @@ Reset pipeline
 destination in the spine (stage 2: one register for each slice and one for each
 group of top units), and once more inside each slice and each top unit
 (stage 3). Every ``clk`` register with a reset clears at the edge after stage 3
-is low. The pass-through stages have no reset.
+is low, except the three below. The pass-through stages have no reset.
 
 Since all units see the same depth, the whole block enters and leaves reset in
 one cycle, and no port accepts a transfer while the logic behind it is in reset.
 The minimum length of ``rst_n``, 4 cycles of ``clk``, is the pipeline's three
 stages and one cycle more in which the whole block holds reset. The bench
 tests the resets at their minimum lengths.
+
+The slice's core-facing outputs ``core_req_ready``, ``core_fill_valid`` and
+``core_done_valid`` are reset by stage 2, the slice's ``rst_n`` pin, one edge
+ahead of everything else. Ready is then low through the whole reset window and
+already high in the first cycle after it. For example, with ``rst_n`` sampled
+low at edges *k* to *m*, stage 3 holds the slice in reset at edges *k* + 3 to
+*m* + 3. Ready is cleared from edge *k* + 2 and set again at edge *m* + 3, so a
+descriptor can be accepted at edge *m* + 4. Reset by stage 3, ready would rise
+one cycle later, and the first cycle after the window would refuse every
+descriptor.
 
 ``ref_rst_n`` clears the toggle and the running flag of the time base at the
 first ``ref_clk`` edge at which it is sampled low. The flag reaches ``clk``
@@ -346,16 +411,25 @@ and one more for a metastable first stage. Held for the minimum of 2 ``ref_clk``
 cycles, the flag stays low for 40 ns, so a ``ref_rst_n`` of minimum length is
 always seen in ``clk`` whatever the phase of the two clocks.
 
+The toggle's synchronizer and the register that detects its changes have no
+reset, and they keep tracking the toggle through ``rst_n``. When ``rst_n``
+cleared them, a toggle that was high at the end of the reset looked like a
+change, and the false tick expired a timer one period early. The bench's
+``config`` run found it. The running flag's synchronizer is reset by stage 3,
+so the time base counts as absent until the flag has passed it again.
+
 Credits
 -------
 
-Each L2 return channel has 6 credits, one for each entry of its return FIFO. A
-beat accepted at edge *e* passes the FIFO without waiting, since nothing
-downstream stalls, and its credit is driven in the cycle after edge *e* + 2. The
-L2 agent sees it at edge *e* + 3 and, sending within 3 cycles, has the next beat
-on that credit accepted by edge *e* + 6. Six beats are then in the loop at one
-beat a cycle, so 6 credits keep the channel at full rate, and fewer would leave
-gaps.
+Each L2 return channel has 6 credits. The block stores no beat on their account,
+since every beat leaves the return register one cycle after the port register.
+The credits bound how many beats the L2 agent may send ahead of the credit
+returns, and their number is set by the round trip. A beat accepted at edge *e*
+leaves the return register at edge *e* + 1, and its credit is driven in the
+cycle after edge *e* + 2. The L2 agent sees it at edge *e* + 3 and, sending
+within 3 cycles, has the next beat on that credit accepted by edge *e* + 6. Six
+beats are then in the loop at one beat a cycle, so 6 credits keep the channel at
+full rate, and fewer would leave gaps.
 
 The fill credit counter of a slice holds up to 15, the most a core may have
 unreturned. A write leaves the slice's register at edge *t*, and a credit that
@@ -381,40 +455,46 @@ ports are the limit. A broadcast tile takes all eight slices and crosses alone,
 at one beat a cycle. The table takes one lookup a cycle, and a slice lands one
 beat a cycle.
 
-The workload run of the bench prints three figures, which the limits hold to the
+The bench's ``workload`` run prints three figures, which the limits hold to the
 minimums below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 50 14 14
+   :widths: 22 48 10 10 10
 
    * - figure
      - traffic and window
      - bound
      - limit
+     - measured
    * - ``l2_beats_per_kcycle``
-     - return beats accepted at both L2 ports per 1000 cycles, over the steady
-       part of a streaming phase in which the cores share 2 KB tiles in pairs,
-       at *R* = 40 and with fill credits always available
+     - return beats accepted at both L2 ports per 1000 cycles while the cores
+       share 2 KB tiles in pairs, at *R* = 40 and with fill credits always
+       available, taken from beat 1/8 to beat 7/8 of the streaming phase
      - 2000
      - 1900
+     - 2000
    * - ``lookups_per_kcycle``
-     - lookups per 1000 cycles from the first to the last lookup of a burst in
-       which all eight cores ask for the same 16 tiles (16 allocating and 112
-       merging lookups)
+     - lookups per 1000 cycles in a burst in which all eight cores ask for the
+       same 16 tiles (16 allocating and 112 merging lookups), counted at the
+       core ports as below
      - 1000
      - 950
+     - 1000
    * - ``slice_beats_per_kcycle``
-     - beats landed in one slice per 1000 cycles, from the first to the last
-       beat of a 64-beat tile returned back to back, both counted
+     - beats landed in one slice while a 64-beat tile is returned back to
+       back, 64,000 / (last beat edge - first beat edge + 1)
      - 1000
      - 950
+     - 1000
 
-The bench cannot see the table, so it takes the lookup figure at the core
-ports. Once each slice holds the three descriptors that it can keep ahead of
-the table, each acceptance at a core port follows one lookup (*Monocacy-MCC
-interface*, "Descriptor flow and rates"). The bench therefore counts acceptances
-over all cores from that point to the last acceptance of the burst.
+The bench cannot see the table, so it counts acceptances at the core ports.
+Every accepted descriptor makes one lookup and at most three per slice wait
+ahead of the table, so while every core still presents, acceptances over all
+cores follow lookups one for one (*Monocacy-MCC interface*, "Descriptor flow
+and rates"). The figure is 64,000 divided by the cycles from the 32nd to the
+96th acceptance of the burst, a window in which no core has yet sent all 16 of
+its descriptors.
 
 Clocks, modes and crossings
 ---------------------------
@@ -451,11 +531,14 @@ The clock enters on the west edge at the spine's height, and a trunk along the
 spine feeds the four columns. The top's tree balances each slice's clock pin
 against the slice's insertion delay, so that port registers on both sides of the
 boundary agree within 30 ps. Inside a slice the SRAM clock pins hang on the same
-tree as the flops.
+tree as the flops, one buffer above the nearest leaf that drives flops alone.
+The SRAMs are then clocked one buffer delay ahead of the registers that feed
+them, which their data inputs need for hold (the run records).
 
-Registers that load under an enable, such as queue, FIFO and pending entries and
-tap records, are gated through ``mcc_clock_gate``. Its test enable is
-``scan_en``, so gated registers shift too.
+Registers that load under an enable, such as queue slots, port and return
+registers, pending entries and tap records, are gated through
+``mcc_clock_gate``. Its test enable is ``scan_en``, so gated registers shift
+too.
 
 Floorplan
 ---------
@@ -466,34 +549,35 @@ east edge empty for stepping B.
 
 ::
 
-        0    35                                                               485 490 544.4
-   240  +-----+-------------------------------------------------------------------+-------+
-        |     | north port buffers, cores 0 to 3                                  |       |
-   236  |     +-------------+  +-------------+  +-------------+  +-------------+  |       |
-        |     | slice 0     |  | slice 1     |  | slice 2     |  | slice 3     |  |       |
-        |     | R0          |ch| R0          |ch| R0          |ch| R0          |  |       |
-   150  |     +-------------+  +-------------+  +-------------+  +-------------+  |       |
-        |west | spine: return channels, taps, lookups, pending table,             | east  |
-        |strip| pass-through stages                                               | strip |
-        |     |                                                                   |       |
-    90  |     +-------------+  +-------------+  +-------------+  +-------------+  |       |
-        |     | slice 4     |  | slice 5     |  | slice 6     |  | slice 7     |  |       |
-        |     | MX          |ch| MX          |ch| MX          |ch| MX          |  |       |
-     4  |     +-------------+  +-------------+  +-------------+  +-------------+  |       |
-        |     | south port buffers, cores 4 to 7                                  |       |
-     0  +-----+-------------------------------------------------------------------+-------+
+          0     36.3                                                         430.3    436.4 484.9
+   222.5  +-----+----------------------------------------------------------------+----+---------+
+          |     | north port buffers, cores 0 to 3                               |    |         |
+   217.1  |     +-------------+  +-------------+  +-------------+  +-------------+    |         |
+          |     | slice 0     |  | slice 1     |  | slice 2     |  | slice 3     |    |         |
+          |     | R0          |ch| R0          |ch| R0          |ch| R0          |    |         |
+   148.0  |     +-------------+  +-------------+  +-------------+  +-------------+    |         |
+          |west | spine: return channels, taps, lookups, pending table,               |  east   |
+          |strip| pass-through stages                                                 |  strip  |
+          |     |                                                                     |         |
+    74.5  |     +-------------+  +-------------+  +-------------+  +-------------+    |         |
+          |     | slice 4     |  | slice 5     |  | slice 6     |  | slice 7     |    |         |
+          |     | MX          |ch| MX          |ch| MX          |ch| MX          |    |         |
+     5.4  |     +-------------+  +-------------+  +-------------+  +-------------+    |         |
+          |     | south port buffers, cores 4 to 7                               |    |         |
+       0  +-----+----------------------------------------------------------------+----+---------+
 
-Coordinates are in microns, and the drawing is not to scale.
+Coordinates are in microns, and the drawing is not to scale. The top's flow
+works its outline out from the slice's abstract, so the die follows the slice
+when the slice changes.
 
 Slice
 ~~~~~
 
 The slice holds two fakeram7_64x256 SRAMs of 33.25 x 46.8 um, 1,556 um\ :sup:`2`
-each and 3,112 um\ :sup:`2` together, and about 21,000 standard cells. We take
-an average cell area of 0.14 um\ :sup:`2`, which is what a netlist gives in
-which about one cell in six is a scan flop (SDFHx1, 0.36 um\ :sup:`2`) and the
-rest are small gates and buffers (0.04 to 0.13 um\ :sup:`2`). That is about
-2,940 um\ :sup:`2` of cells.
+each and 3,112 um\ :sup:`2` together, and about 8,500 placed standard cells.
+After global placement, with taps and scan flops, the cells take 1,536
+um\ :sup:`2`, about 0.18 um\ :sup:`2` a cell. The slice flow is given this area
+and computes the outline from it.
 
 The specification's utilization is the area of the placed standard cells (taps
 included, fill and decap left out, after global placement with scan flops) over
@@ -505,44 +589,59 @@ measured by a project script.
    :widths: 60 40
 
    * - step
-     - area
-   * - cells, 21,000 x 0.14 um\ :sup:`2`
-     - 2,940 um\ :sup:`2`
+     - figure
+   * - placed cells
+     - 1,536 um\ :sup:`2`
    * - core outside the SRAMs at 50%
-     - 5,880 um\ :sup:`2`
+     - 3,072 um\ :sup:`2`
    * - core, adding the two SRAMs
-     - 8,992 um\ :sup:`2`
-   * - outline, 105 x 86 um
-     - 9,030 um\ :sup:`2`
-   * - sign-off ``utilisation_pct``, (2,940 + 3,112) / 9,030
-     - 67%
+     - 6,184 um\ :sup:`2`
+   * - least width, two SRAMs with 2 um keep-outs and a 20 um middle channel
+     - 90.5 um
+   * - width, up to the 0.432 um grid of sites and M5 tracks
+     - 90.72 um
+   * - core height, 6,184 / 90.5, up to two rows
+     - 68.58 um
+   * - outline, with one row of margin at the north and south edges
+     - 90.72 x 69.12 um
+   * - utilization, 1,536 / (90.72 x 68.58 - 3,112)
+     - 49.4%
+   * - sign-off ``utilisation_pct``, (1,536 + 3,112) / (90.72 x 68.58)
+     - about 75%
 
-The sign-off figure counts the macros and reads about two thirds where the
-specification's utilization reads 50%. The slice is sized by the specification's
-figure.
+The width comes from the SRAMs, not from the area. At the aspect ratio that the
+flow starts from (1.22) the core would be 86.9 um wide, too narrow for the two
+SRAMs with their keep-outs and the middle channel, so the flow takes the least
+width and gets the height from the area. Rounding up leaves the utilization a
+little under 50%. The sign-off figure counts the macros and reads about three
+quarters (75.3% after the clock tree, in the run records). The slice is sized by
+the specification's figure.
 
-The width follows from the SRAMs. Their pins are all on one M4 edge, so the two
-stand on the side edges facing each other (the west one MY, the east one R0),
-flush with the spine-side edge. They take 66.5 um of the 105, and the 38.5 um
-between them hold the write path up the middle from the beat pins, with room
-beside each SRAM pin edge for about five hold buffers on each input. The height
-is then 8,992 / 105 = 85.6, so 86 um. The queue, rotator and fill port lie along
-the core-side edge, in the 39.2 um band between the SRAMs and that edge, with
-the core pins.
+The SRAM pins are all on one M4 edge, so the two SRAMs stand on the side edges
+facing each other (the west one MY, the east one R0), flush with the spine-side
+edge. They take 66.5 um of the 90.72, and the 24.2 um between them holds the
+write path up the middle from the beat pins, with a 6 um strip beside each SRAM
+pin edge for about five hold buffers on each input. The queue, rotator and fill
+port lie along the core-side edge with the core pins, in the 20 um band between
+the SRAM keep-outs and that edge.
 
 The spine-side pins (beats, lookup, buffer release, clock, reset and scan, 337
-in all) are centred on the opposite edge between the SRAMs. At one pin every two
-M5 tracks (96 nm) they take 32 um of the 38.5. The 385 core-side pins take 37 um
-of the 105 um core-side edge at the same pitch. Signals route on M1 to M6, and
-the power pins are on M6.
+in all) are centred on the opposite edge, at one pin every two M5 tracks
+(96 nm). With the tracks skipped at the M5 straps they take about 35 um, so they
+reach about 5 um over the inner edge of each SRAM. That is allowed because the
+SRAMs block M1 to M4 only. The 385 core-side pins, at one every four tracks,
+take about 80 um of the core-side edge. Signals route on M1 to M6, and the
+power pins are on M6.
 
 Top
 ~~~
 
 Slices 0 to 3 form the north row (R0, core pins on the north edge) and slices 4
 to 7 the south row (MX, core pins on the south edge). They stand at a pitch of
-115 um, a slice width and a plain channel of 10 um, within the 12 um allowed.
-The channels hold no cells. The columns start at x = 35, 150, 265 and 380 um.
+101.088 um, a slice width and a plain channel of 10 um taken up to the 0.432 um
+grid. The channels are then 10.368 um wide, within the 12 um allowed, and hold
+no cells. The columns start at x = 36.288, 137.376, 238.464 and 339.552 um. The
+core is inset from the die by 1.08 um on every side.
 
 .. list-table::
    :header-rows: 1
@@ -553,25 +652,25 @@ The channels hold no cells. The columns start at x = 35, 150, 265 and 380 um.
      - contents
    * - west strip
      - 35 um wide, full height
-     - the L2 ports, return FIFOs, header decode, beat-count tables, request
-       units, configuration, time base and reset stage 1, and about 1,070 west
-       pins on M4 and M6
+     - the L2 ports with their return registers, header decode, beat-count
+       tables and request units, the configuration, the time base and reset
+       stage 1, and about 1,070 west pins on M4 and M6
    * - port-buffer strips
-     - 4 um high, along the north and south edges over the slices
+     - 4.32 um high, along the north and south edges over the slices
      - the core ports' buffers and taps, placed by script
    * - spine
-     - 60 um high, between the rows
+     - 73.44 um high, between the rows (y = 74.52 to 147.96 um)
      - the two return channels, the spine register at about x = 170 um, the
-       column taps, the lookup registers and the pending table at the middle
-       (between columns 1 and 2), the pass-through stages about 150 um from each
-       end, and reset stage 2
+       column taps, the lookup registers and the pending table in the middle
+       (at about x = 233 um, level with the channel between columns 1 and 2),
+       the pass-through stages about 150 um from each end, and reset stage 2
    * - east margin
-     - 5 um, east of slices 3 and 7
-     - the east port buffers of the spine, inside stepping B's outline
+     - 5.076 um, east of slices 3 and 7
+     - the east port buffers of the spine, inside stepping B's core
    * - east strip
-     - 10% of the width, full height
-     - in stepping A only filler, taps, the power grid and the ``pt_in`` wires
-       from the east pins to their buffers
+     - 10% of the width, 48.492 um, full height
+     - in stepping A no rows, so no cells, taps or fill, only the power grid
+       and the ``pt_in`` wires from the east pins to their buffers
 
 The top routes signals on M1 to M7. M8 and M9 carry a power mesh fed from bumps
 about 50 um apart on each rail, and the slices' M6 power pins are joined to it
@@ -609,41 +708,72 @@ carried about 1,740 signals (*Monocacy-MCC design review*, case 11). With column
 0 tapping ahead of the spine register that section is gone, but we still size
 the spine for 1,740 signals.
 
+The plan gave the spine 60 um, in which 1,740 signals take 80% of the M4 and M6
+tracks. A trial global route of the top with that spine overflowed around the
+pending table, on 21,178 gcell edges in all (the run records). We now size the
+spine so that 1,740 signals take 65% of the tracks, which gives
+1,740 / (0.65 x (1 / 0.048 + 1 / 0.064)) = 73.4 um, or 73.44 um rounded up to a
+row.
+
 .. list-table::
    :header-rows: 1
 
    * - layer
      - direction
      - pitch
-     - tracks in 60 um
+     - tracks in 73.44 um
    * - M4
      - horizontal
      - 48 nm
-     - 1,250
+     - 1,530
    * - M6
      - horizontal
      - 64 nm
-     - 937
+     - 1,147
    * - both
      -
      -
-     - 2,187
+     - 2,677
 
 The beats go on M4 and the pass-through on M6, with the rest shared between
-them. The planned 1,320 signals take 60% of the 2,187 tracks (M4 about 63%, M6
-about 57%), and 1,740 would take 80%. The difference leaves room for the power
-vias down to the cells in the spine, the clock trunk and detours around the
-table. A spine of 50 um would put the same 1,740 signals on 95% of its tracks.
+them. The planned 1,320 signals take 49% of the 2,677 tracks, and 1,740 take
+65%. The rest is left for the power vias down to the cells in the spine, the
+clock trunk and detours around the table. The trial route at 73.44 um still
+overflows on 5,700 to 8,200 gcell edges, and the top's routing is still being
+worked.
 
 Die outline
 ~~~~~~~~~~~
 
-The width is the west strip, four slices, three channels and the east margin,
-taken as 90% of the die so that the east strip is 10% of it:
-W = (35 + 4 x 105 + 3 x 10 + 5) / 0.9 = 490 / 0.9 = 544.4 um. The height is two
-slice rows, the spine and the two port-buffer strips: H = 2 x 86 + 60 + 8 =
-240 um. The die is then 0.131 mm\ :sup:`2`. The floorplan rounds the width up to
-its grid, so that the strip is not narrower than 10%.
+The width is the core margins, the west strip, four slices with their three
+channels and the east margin. That sum is stepping B's width, and it must be
+90% of stepping A's so that the east strip is 10% of it. The height is the core
+margins, the two port-buffer strips, two slice rows and the spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - step
+     - figure
+   * - west edge of column 0, 1.08 + 35 up to the 0.432 um grid
+     - 36.288 um
+   * - least width of stepping B, 36.288 + 3 x 101.088 + 90.72 + 5 + 1.08
+     - 436.352 um
+   * - width of stepping A, 436.352 / 0.9 up to ten sites (0.54 um)
+     - 484.92 um
+   * - width of stepping B, 0.9 x 484.92
+     - 436.428 um
+   * - height, 2 x 1.08 + 2 x 4.32 + 2 x 69.12 + 73.44
+     - 222.48 um
+   * - die of stepping A
+     - 484.92 x 222.48 um, 0.108 mm\ :sup:`2`
+   * - die of stepping B
+     - 436.428 x 222.48 um, 0.097 mm\ :sup:`2`
+
+Rounding stepping A up, and not stepping B, keeps the strip at exactly 10% of
+the width. The plan's first estimate, 544.4 x 240 um, rested on a slice of
+21,000 cells.
 
 .. list-table::
    :header-rows: 1
@@ -655,72 +785,101 @@ its grid, so that the strip is not narrower than 10%.
    * - south
      - core 4 to 7 ports, each over its slice
    * - west
-     - both L2 ports, ``pt_out``, and the clocks, resets and scan ports within
-       the spine's height
+     - L2 port 0 above the spine and port 1 below it, and ``pt_out``, the
+       clocks, resets and scan ports within the spine's height
    * - east
-     - ``pt_in``, within the spine's height
+     - ``pt_in``, each bit level with its ``pt_out`` bit
 
 Stepping B
 ~~~~~~~~~~
 
 In stepping B the tensor-memory block east of this one takes the east strip.
-Stepping B cuts it off, and the die becomes 490 x 240 um (0.118 mm\ :sup:`2`).
-The ``pt_in`` pins move west with the edge by the strip's width and keep their
-order and pitch. The north, south and west pins, the slices and their core pins
-stay at their absolute positions. The RTL and the netlist are stepping A's, no
-slice is rehardened, and stepping B uses stepping A's slice views. The 5 um
-margin keeps the east port buffers and the slices' east edge inside the new
-outline, and the pass-through keeps its two cycles. Stepping B is a variant of
-each sign-off configuration (``-D stepping=b``), named ``mcc_top-b`` and
-``mcc_slice-b``.
+Stepping B cuts it off, and the die becomes 436.428 x 222.48 um
+(0.097 mm\ :sup:`2`). The ``pt_in`` pins move west with the edge by the strip's
+48.492 um and keep their order and pitch. The north, south and west pins, the
+slices and their core pins stay at their absolute positions. The RTL and the
+netlist are stepping A's, no slice is rehardened, and stepping B uses stepping
+A's slice views. The east margin keeps the east port buffers and the slices'
+east edge inside the new core, and the pass-through keeps its two cycles.
+Stepping B is a variant of each sign-off configuration (``-D stepping=b``),
+named ``mcc_top-b`` and ``mcc_slice-b``.
 
 Timing budgets
 --------------
 
-The top's port budgets are the specification's limits. They count from the mean
-clock arrival at the port registers, with BUFx2_ASAP7_75t_R as the driver and
-4 fF as the load. Minimum delays are 0.
+Port budgets count from the mean clock arrival at the port registers, with
+BUFx2_ASAP7_75t_R as the driver and 4 fF as the load. Minimum delays are 0. The
+specification's limits give the top's core, L2, pass-through and scan budgets.
+The top's sign-off configuration adds entries for the ports that the limits
+leave out, and the constraints of each mode set every port at least to these.
 
 .. list-table::
    :header-rows: 1
 
-   * - ports
+   * - top ports
      - mode
      - input and output delay
+     - from
    * - ``core*``
      - ``func``
      - 400 ps
+     - limits
    * - ``l2_*``
      - ``func``
      - 550 ps
+     - limits
    * - ``pt_*``
      - ``func``
      - 500 ps
-   * - ``rst_n``
-     - ``func``
-     - 550 ps, as the west ports beside it
-   * - ``ref_rst_n``
-     - ``func``
-     - 10 ns, half the ``ref_clk`` period
+     - limits
    * - ``scan_in*``, ``scan_out*``
      - ``shift``
      - 2.5 ns
+     - limits
+   * - ``rst_n``
+     - ``func``, ``shift``
+     - 550 ps, as the west ports beside it
+     - configuration
+   * - ``ref_rst_n``
+     - ``func``
+     - 10 ns, half the ``ref_clk`` period
+     - configuration
+   * - ``ref_rst_n``
+     - ``shift``
+     - 5 ns, half the 100 MHz period
+     - configuration
+   * - ``scan_in*``, ``scan_out*``
+     - ``func``
+     - 100 ps
+     - configuration
+   * - functional ports
+     - ``shift``
+     - their ``func`` budgets (the configuration asks for 400 ps at least)
+     - configuration
 
-``scan_en`` is held by case analysis in each mode and has no delay.
+``scan_en`` is held by case analysis in each mode and has no delay. The scan
+ports carry nothing in ``func``, and we leave only a tenth of the period outside
+them there, so that the chains of the far slices, which cross the die from the
+west edge, close in that mode as well as in ``shift``.
 
-The slice's budgets follow from the top's. A core-side pin is reached through
-the top's port buffer and a few microns of strip wire, which take about 40 ps at
-SS, and the slice's registers may be clocked up to 30 ps apart from the top's
-mean. The slice therefore gets 470 ps outside on its core-side pins, 70 ps more
-than the top's 400.
+The slice's budgets follow from the top's.
 
-A spine-side pin is fed from, or feeds, a register of the top. The longest of
-these wires are the lookup and release wires from the outer columns to the
-table, about 220 um, within the 270 um planned for any stage. At SS the top's
-register takes about 80 ps from clock to output, 270 um of buffered M4 about
-170 ps, and the clock arrivals may differ by 30 ps, about 280 ps in all. We give
-the outside 600 ps, which leaves the top about 300 ps of margin and the slice
-370 ps after uncertainty for a pin, a short wire and a register.
+- A core-side pin is reached through the top's port buffer and a few microns of
+  strip wire, about 40 ps at SS, and the slice's registers may be clocked up to
+  30 ps apart from the top's mean. The slice gets the top's 400 ps plus 100 ps,
+  which covers both and leaves 30 ps to spare.
+- A spine-side pin is fed from, or feeds, a register of the top. The longest of
+  these wires, the lookup and release wires of the outer columns, run about
+  190 um to the table, within the 270 um planned for any stage. Sized for
+  270 um, the top's part is about 80 ps from clock to output, 170 ps of buffered
+  M4 and 30 ps of clock difference, 280 ps in all. The slice gets 600 ps
+  outside, which leaves the top about 300 ps of margin and the slice 370 ps
+  after uncertainty for a pin, a short wire and a register.
+- The scan pins carry nothing in ``func`` either. They get 500 ps there, which
+  covers the top's 100 ps, up to about 500 um of buffered wire from the west
+  edge (about 315 ps) and the clock difference.
+- In ``shift`` the scan pins get the top's 2.5 ns plus 0.5 ns for that wire,
+  and every functional pin keeps 600 ps.
 
 .. list-table::
    :header-rows: 1
@@ -730,13 +889,19 @@ the outside 600 ps, which leaves the top about 300 ps of margin and the slice
      - input and output delay
    * - ``core_*``
      - ``func``
-     - 470 ps
+     - 500 ps
    * - ``lookup_*``, ``beat_*``, ``release_*``, ``rst_n``
      - ``func``
      - 600 ps
    * - ``scan_in``, ``scan_out``
+     - ``func``
+     - 500 ps
+   * - ``scan_in``, ``scan_out``
      - ``shift``
-     - 3.0 ns (2.5 ns at the top and up to 500 um of wire from the west edge)
+     - 3.0 ns
+   * - every other pin
+     - ``shift``
+     - 600 ps
 
 Flat timing across the hierarchy is checked by a project script, since
 sign-off times the top against the slice's views.
@@ -744,29 +909,35 @@ sign-off times the top against the slice's views.
 Power
 -----
 
+The figures below are estimates. The plan's figures for the standard cells are
+scaled to the cell counts of the design as built, and the SRAM view is typical
+only. The sign-off power figure, from the bench's ``workload`` run, replaces
+them.
+
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - part
      - power
-   * - SRAM view, each (an estimate, the view is typical only)
+   * - SRAM view, each
      - 2.7 to 3.7 mW
    * - SRAM allowance of the limits, each
      - 2.5 mW
-   * - standard cells of a slice (about 21,000)
-     - about 6 mW
+   * - standard cells of a slice (about 8,500)
+     - about 2.5 mW
    * - slice
-     - about 17 mW
+     - about 14 mW
    * - eight slices
-     - about 136 mW
-   * - top (about 20,000 cells with the pass-through and the clock trunk)
-     - about 24 mW
+     - about 110 mW
+   * - top (about 26,000 cells with the pass-through and the clock trunk)
+     - about 30 mW
    * - block
-     - about 160 mW
+     - about 140 mW
 
-At 160 mW the block draws about 1.2 W/mm\ :sup:`2` in stepping A and
-1.4 W/mm\ :sup:`2` in stepping B.
+At 140 mW the block draws about 1.3 W/mm\ :sup:`2` in stepping A and
+1.4 W/mm\ :sup:`2` in stepping B. The power grid was planned for 160 mW and keeps
+the difference as margin.
 
 The static IR drop of each rail must stay within 3%. Because the drops of the
 two levels add, the limit is shared out as 0.5% in the slice and 2.5% in the
@@ -782,8 +953,9 @@ Scan
 
 The block is full scan in the ``shift`` mode. Each chain holds flops of one
 clock domain only and at most about 2,000 flops. The top's flops, roughly
-11,000, fill its seven ``clk`` chains to about 1,600 each, and the 3,500 or so
-of a slice fill its two chains to about 1,750.
+8,400, fill its seven ``clk`` chains to about 1,200 each, and the 2,600 or so
+of a slice (2,585 in the placed slice of the run records) fill its two chains
+to about 1,300.
 
 .. list-table::
    :header-rows: 1
@@ -811,7 +983,9 @@ model-checked in Murphi, in a model of the messages and a model of the pending
 table's pipeline cycle by cycle. The models, what they leave out and their
 counterexamples are described in *Monocacy-MCC protocol models*.
 
-The pipeline model settles one reading of the issue rule. A younger entry keeps
-off every slice in the mask of the oldest ready but blocked entry, not only the
-slices that entry is still short of, because the narrower rule lets unicast
-traffic starve a broadcast entry.
+The pipeline model settled two points. A younger entry keeps off every slice in
+the mask of the oldest ready entry that cannot issue, not only the slices that
+entry is still short of, because the narrower rule lets unicast traffic starve a
+broadcast entry. A lookup that waits on a full table keeps the table's lookup
+slot until it is placed, because a grant that moves on lets other slices'
+lookups take every entry that frees.
