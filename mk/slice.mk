@@ -11,12 +11,14 @@ SLICE_TOML := signoff/mcc_slice.toml
 # kit views for synthesis and the checks: slow corner, LVT and RVT
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 SLICE_VT := L R
-ASAP7_SS_LIBS = $(foreach vt,$(SLICE_VT),\
-	$(ASAP7)/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
-	$(ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
-	$(ASAP7)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
-	$(ASAP7)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
-	$(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+# $(call ASAP7_LIBS,SS|TT|FF)
+ASAP7_LIBS = $(foreach vt,$(SLICE_VT),\
+	$(ASAP7)/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+	$(ASAP7)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(ASAP7)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+ASAP7_SS_LIBS = $(call ASAP7_LIBS,SS)
 ASAP7_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,$(SLICE_VT),$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SRAM_LIB := $(ASAP7)/lib/NLDM/fakeram7_64x256.lib
@@ -105,19 +107,74 @@ slice-check-bad:
 		grep FAIL $(SLICE_BUILD)/check_bad.log; echo "the floorplan check failed the bad floorplan, as it must"; \
 	fi
 
-# picture of the placed slice
+# picture of the routed slice, or of the placed one before routing
 .PHONY: slice-picture
 slice-picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(ASAP7_LEFS) $(SRAM_LEF)" \
-	PICTURE_DEF=$(SLICE_RESULTS)/3_place.odb.def PICTURE_PNG=$(SLICE_BUILD)/mcc_slice.png \
+	PICTURE_DEF=$(or $(wildcard $(SLICE_RESULTS)/6_final.def),$(SLICE_RESULTS)/3_place.odb.def) \
+	PICTURE_PNG=$(SLICE_BUILD)/mcc_slice.png PICTURE_RESOLUTION=0.2 \
 	openroad -no_init -exit flow/common/picture.tcl > $(SLICE_BUILD)/picture.log 2>&1
 	@echo "picture: $(SLICE_BUILD)/mcc_slice.png"
 
-# what CI runs on the slice at every landing
+# clock tree, routing and the final layout, each stage from the one before;
+# a DEF of every stage for sign-off and the pictures
+.PHONY: slice-cts
+slice-cts:
+	test -f $(SLICE_RESULTS)/3_place.odb || $(MAKE) --no-print-directory slice-place
+	$(SLICE_PNR) cts
+	$(SLICE_PNR) -j $(PNR_THREADS) all_defs
+
+.PHONY: slice-route
+slice-route: slice-cts
+	$(SLICE_PNR) route
+	$(SLICE_PNR) -j $(PNR_THREADS) all_defs
+	grep -h "GRT-0096" -A10 $(SLICE_LOGS)/5_1_grt.log | tail -3
+	grep -h "Number of violations" $(SLICE_LOGS)/5_2_route.log | tail -1
+
+# final database, DEF, netlist, SPEF and the merged GDS
+.PHONY: slice-gds
+slice-gds: slice-route
+	$(SLICE_PNR) finish
+	$(SLICE_PNR) -j $(PNR_THREADS) all_defs
+
+# hand-off views: LEF abstract, timing views at the three corners, netlist,
+# SPEF and GDS
+SLICE_VIEWS := $(SLICE_BUILD)/abstract
+SLICE_CORNERS := slow:SS typical:TT fast:FF
+
+.PHONY: slice-views
+slice-views:
+	test -f $(SLICE_RESULTS)/6_final.gds || $(MAKE) --no-print-directory slice-gds
+	mkdir -p $(SLICE_VIEWS)
+	for corner in $(SLICE_CORNERS); do \
+		name=$${corner%%:*}; \
+		VIEW_CORNER=$$name VIEW_ODB=$(SLICE_RESULTS)/6_final.odb VIEW_SPEF=$(SLICE_RESULTS)/6_final.spef \
+		VIEW_SDC=$(SLICE_SDC) VIEW_OUT=$(SLICE_REAL)/abstract \
+		VIEW_LIBS="$(call ASAP7_LIBS,$${corner##*:}) $(SRAM_LIB)" \
+		$(call PNR_SCRIPT,flow/mcc_slice/views.tcl) > $(SLICE_VIEWS)/$$name.log 2>&1 \
+			|| { tail -20 $(SLICE_VIEWS)/$$name.log; exit 1; }; \
+	done
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE_VIEWS)/mcc_slice.v
+	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_VIEWS)/mcc_slice.spef
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/mcc_slice.gds
+	ls $(SLICE_VIEWS)
+
+# sign-off of the routed slice, in full, and its timing checks alone
+.PHONY: slice-signoff slice-signoff-timing
+slice-signoff:
+	signoff run $(SLICE_TOML) --out $(SLICE_BUILD)/signoff -j 8
+
+slice-signoff-timing:
+	signoff run $(SLICE_TOML) --only slack,electrical,clocks --out $(SLICE_BUILD)/so_timing -j $(PNR_THREADS)
+
+# What CI runs on the slice at every landing. It places in a work folder of
+# its own, which leaves the routed slice alone.
+SLICE_CI := $(MAKE) --no-print-directory SLICE_WORK=$(SLICE_REAL)/ci
+
 .PHONY: slice-ci
 slice-ci:
-	$(MAKE) --no-print-directory slice-place
-	$(MAKE) --no-print-directory slice-equiv
-	$(MAKE) --no-print-directory slice-early
-	$(MAKE) --no-print-directory slice-check
-	$(MAKE) --no-print-directory slice-check-bad
+	$(SLICE_CI) slice-place
+	$(SLICE_CI) slice-equiv
+	$(SLICE_CI) slice-early
+	$(SLICE_CI) slice-check
+	$(SLICE_CI) slice-check-bad

@@ -146,14 +146,14 @@ dict for {clock ports} $chains {
             }
         }
 
-        # the scan output leaves its tie cell for the last flop
+        # The scan output leaves its tie cell for a buffer of its own on the
+        # last flop, placed at the port, since every port needs a buffer.
         set port [$block findBTerm $scan_out]
         if {$port eq "NULL"} {
             utl::error FLW 916 "scan stitch: no port $scan_out"
         }
         set old [$port getNet]
         $port disconnect
-        $port connect $net
         if {$old ne "NULL" && ![llength [$old getBTerms]]} {
             set loads 0
             foreach iterm [$old getITerms] {
@@ -168,6 +168,19 @@ dict for {clock ports} $chains {
                 odb::dbNet_destroy $old
             }
         }
+        set buffer_name "${scan_in}_out_buffer"
+        regsub -all {\W} $buffer_name _ buffer_name
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)] $buffer_name]
+        [$buffer findITerm A] connect $net
+        set out_net [odb::dbNet_create $block ${buffer_name}_net]
+        [$buffer findITerm Y] connect $out_net
+        $port connect $out_net
+        set pin_box [$port getBBox]
+        $buffer setLocation [$pin_box xMin] [expr {max([[$block getCoreArea] yMin], min([$pin_box yMin], [[$block getCoreArea] yMax] - [[$buffer getMaster] getHeight]))}]
+        $buffer setPlacementStatus PLACED
         utl::info FLW 917 "scan stitch: $scan_in to $scan_out through [llength $order] flops on $clock"
     }
 }
+
+# supplies of the new port buffers
+global_connect

@@ -40,7 +40,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
 # area to set here. The middle channel between the SRAM keep-outs carries the
 # write path and the hold-buffer strips, and the rows above the SRAMs carry
 # the queue, the rotator and the fill port.
-export SLICE_CELL_AREA ?= 1536
+export SLICE_CELL_AREA ?= 1456
 export SLICE_UTILIZATION = 50
 export SLICE_ASPECT = 1.2209
 export SLICE_MIN_MIDDLE = 20
@@ -92,15 +92,30 @@ export PRE_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/hold_room.tcl
 export SCAN_CHAINS = scan_in[0]:scan_out[0]:clk scan_in[1]:scan_out[1]:clk
 export SCAN_COLUMN_UM = 6
 export SCAN_SYNC_FIRST = *stage1_q*
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL = $(SLICE_FLOW)/place_repair.tcl
 
-# clock tree and repair
-# Repair after the tree runs in POST_CTS_TCL, once the SDC has been read again
-# with the tree built, so that the port budgets follow the clock arrival.
-export LAYER_PARASITICS_FILE = $(SLICE_FLOW)/rc.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
+# clock tree
+# One tree of BUFx12 for the flops and the clock gates. The skew bound keeps
+# the tree builder from spending skew on setup, and the sink slew leaves room
+# under the 60 ps limit at the typical corner.
 export PRE_CTS_TCL = $(SLICE_FLOW)/cts_pre.tcl
+export CTS_ARGS = -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
+	-max_skew 20 -max_sink_slew 50 -apply_ndr half
+export LAYER_PARASITICS_FILE = $(SLICE_FLOW)/rc.tcl
+
+# The SRAM clock pins join the tree this many buffers above the nearest
+# flip-flop leaf, so that the SRAMs are clocked one buffer delay ahead of
+# their registers (see cts_post.tcl).
+export SRAM_CLOCK_LEAD_LEVELS = 1
+
+# repair after the tree
+# Repair runs in POST_CTS_TCL, once the SDC has been read again with the tree
+# built, so that the port budgets follow the clock arrival. Scan neighbours on
+# one leaf meet hold by 5 to 15 ps of their own, so a larger hold margin would
+# put a buffer on most SI pins.
+export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SLICE_FLOW)/cts_post.tcl
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
