@@ -1,0 +1,62 @@
+Run records
+===========
+
+Each row is one run that decided something. WNS, TNS and hold are the
+sign-off figures where a sign-off ran, otherwise the flow's own report at the
+stage reached, at SS for setup and FF for hold. Area is the die, or the cell
+area where no die was fixed yet. The records beside this file give the paths,
+causes and fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+   * - mcc_slice-00 (sizing)
+     - fd58c2c
+     - mcc_slice
+     - global placement, QUEUE_DEPTH 12, 16, 24
+     - 0 (+23.7, +37.8, +9.75 slack)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 8,033 / 8,182 / 8,753 placed cells
+   * - mcc_top-00 (placement)
+     - d766027
+     - mcc_top
+     - placement, stand-in slice views
+     - 0 (-128 before repair)
+     - 0
+     - not run
+     - about 4% of the die in a trial global route
+     - not run
+     - 484.92 x 222.48 um
+   * - mcc_slice-01 (clock tree)
+     - 51e48a7
+     - mcc_slice
+     - clock tree with repair
+     - +82.6 slack
+     - 0
+     - +6.9 (758 buffers)
+     - not run
+     - not run
+     - 75.3% with macros
+   * - mcc_slice-02 (route and sign-off)
+     - 51e48a7
+     - mcc_slice
+     - full sign-off, 26 of 28 checks pass
+     - +87.5 slack
+     - 0
+     - +8.7 (FF)
+     - 1 gcell edge by 1 track after repair
+     - 0
+     - 90.72 x 67.50 um (6,124 um2), 1,542 um2 of cells

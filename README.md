@@ -1,0 +1,88 @@
+# Monocacy-MCC
+
+Monocacy-MCC is the multicast copy-request coalescer of a GPU processing
+cluster. It takes tile-copy descriptors from eight cores, merges requests for
+the same tile and barrier phase into one L2 fetch, fans the returning beats out
+over a 2x8 crossbar, and lands, rotates and writes each core's bytes into its
+shared memory. A 288-bit bus of the neighbouring clusters crosses it in two
+flop stages. It is built in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C): a top
+level (`mcc_top`) with a 16-entry pending table, two L2 ports and the crossbar,
+and eight copies of a hardened slice (`mcc_slice`) with two SRAMs each.
+
+![The routed slice, with its two SRAMs at the side edges](runs/mcc_slice.png)
+
+The design is not signed off yet. The slice is routed and its first full
+sign-off passes 26 of 28 checks; the top is placed and its clock tree and
+routing are in progress. What is open is listed below and in
+`signoff/pending`.
+
+## Targets and results
+
+| target | limit | result | commit, run |
+|---|---|---|---|
+| clock, slice | 1.0 GHz at SS, 5% OCV, 30 ps setup and 8 ps hold uncertainty | setup +87.5 ps (SS), hold +8.7 ps (FF), both modes | 51e48a7, mcc_slice-02 |
+| clock, top | 1.0 GHz at SS | placed WNS 0 ps on stand-in slice views; not routed | d766027, mcc_top-00 |
+| port budgets | core 400 ps, L2 550 ps, pass-through 500 ps, scan 2.5 ns | constraints pass sign-off's early checks at both levels | CI (`make ci`) |
+| L2 return beats | at least 1900 per kcycle | 2000 | baaf2c9, bench workload run |
+| lookups | at least 950 per kcycle | 1000 | baaf2c9, bench workload run |
+| beats into one slice | at least 950 per kcycle | 1000 | baaf2c9, bench workload run |
+| return latency | at most 6 cycles | 6 (5 for column 0), by RTL assertion in every bench run | d7fcae3 |
+| pass-through latency | exactly 2 cycles, also through reset | 2, checked by the bench and an RTL assertion | d7fcae3 |
+| slice utilization | 50% at RTL freeze | 49.3% (cells over core less SRAMs) | 51e48a7, mcc_slice-02 |
+| channels between slices | at most 12 um, no cells | 10.37 um, no logic cells (placed top) | d766027, `make channels` |
+| SLVT share | at most 25% at each level | 0% at both levels | 51e48a7 (slice), d766027 (top) |
+| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.24%; top not run | 51e48a7, mcc_slice-02 |
+| power | about 160 mW planned | slice 13.5 mW with its SRAMs' 2.5 mW each; top not run | 51e48a7, mcc_slice-02 |
+| sign-off | SIGNOFF PASS at both levels, both steppings | slice 26 of 28 checks (gate simulation, record); top not run | 51e48a7, mcc_slice-02 |
+
+## Building and testing
+
+The test command is `make ci`, which `.ci/run` calls after installing what it
+needs. It runs sign-off's lock, design, bench and mutant checks, takes the
+slice through placement with its equivalence proof, early constraint checks
+and floorplan check, and runs the early checks on the top's synthesized
+netlist. It takes about 11 minutes on 6 cores.
+
+Other targets:
+
+- `make bench`, `make bench-poppy`, `make xprop`: the testbench in two
+  simulators and the four-state reset check.
+- `make model`: the Murphi protocol models (needs the Debian package rumur;
+  not part of CI).
+- `make slice-place`, `slice-gds`, `slice-views`, `slice-signoff`: the slice
+  through placement, to GDS, its hand-off views and its sign-off.
+- `make top-place`: the top through placement.
+- `make checks`: the project's own sign-off scripts (scan shift simulation,
+  SLVT share, channel widths, boundary clock skew, flat timing).
+- `make signoff`: every level from a clean checkout to GDS, then sign-off and
+  the scripts above.
+
+The project needs the installed sign-off command `signoff`, OpenROAD-flow-
+scripts, the ASAP7 kit, Verilator, and the synthesis, place-and-route,
+simulation and equivalence tools named in `tools/README.rst`, which also says
+which tool runs each step.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | the RTL, one module per file, and a model of the SRAM macro |
+| `tb/` | the self-checking testbench and its reference model |
+| `model/` | the Murphi models of the protocol |
+| `constraints/` | SDC by level and mode |
+| `flow/` | floorplan, power grid, placement, clock tree and routing scripts and settings |
+| `tools/` | everything that names a tool |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configurations, the specification's limits and the open items |
+| `doc/` | the specification, interface, review table, protocol models and integration notes |
+| `runs/` | run records and layout pictures |
+
+## Open items
+
+- The RTL assertions fire from random start states in gate-level simulation,
+  before reset has acted (`mcc_slice:gatesim`).
+- `runs/signoff.csv` has no recorded row yet (`mcc_slice:record`).
+- The top's clock tree, routing, GDS and sign-off, and its congestion around
+  the pending table.
+- Stepping B's layout and the comparison of its kept pins.
+- RTL freeze is not declared yet.
