@@ -15,6 +15,7 @@ TOP_SLICE_VIEWS ?= build/slice/abstract
 TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/mcc_slice.lef
 TOP_SLICE_LIB_SLOW ?= $(TOP_SLICE_VIEWS)/mcc_slice_slow.lib
 TOP_SLICE_LIB_FAST ?= $(TOP_SLICE_VIEWS)/mcc_slice_fast.lib
+TOP_SLICE_GDS ?= $(TOP_SLICE_VIEWS)/mcc_slice.gds
 
 TOP_ASAP7 := $(FLOW_HOME)/platforms/asap7
 TOP_VT := L R
@@ -53,7 +54,7 @@ TOP_LOGS := $(TOP_WORK)/logs/asap7/mcc_top/$(TOP_STEPPING)
 TOP_PNR = $(PNR_FLOW) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) STEPPING=$(TOP_STEPPING) \
 	TOP_BUILD_DIR=$(TOP_REAL) SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP_NETLIST) \
 	SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) SLICE_LIB_SLOW=$(abspath $(TOP_SLICE_LIB_SLOW)) \
-	SLICE_LIB_FAST=$(abspath $(TOP_SLICE_LIB_FAST)) \
+	SLICE_LIB_FAST=$(abspath $(TOP_SLICE_LIB_FAST)) SLICE_GDS=$(abspath $(TOP_SLICE_GDS)) \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: top-start
@@ -95,3 +96,44 @@ top-picture:
 	PICTURE_DEF=$(TOP_RESULTS)/3_place.odb.def PICTURE_PNG=$(TOP_BUILD)/picture/mcc_top_place.png \
 	openroad -no_init -exit flow/common/picture.tcl > $(TOP_BUILD)/picture/picture.log 2>&1 \
 		|| (tail -20 $(TOP_BUILD)/picture/picture.log; exit 1)
+
+# clock tree, routing and the final layout, each stage from the saved one
+# before it and redone in full, since the flow's make file does not follow our
+# hook scripts; a DEF of every stage for sign-off and the pictures
+TOP_LATER = rm -f $(addprefix $(TOP_RESULTS)/,$(1)) $(addprefix $(TOP_LOGS)/,$(1))
+
+.PHONY: top-cts
+top-cts:
+	test -f $(TOP_RESULTS)/3_place.odb || $(MAKE) --no-print-directory top-place
+	$(call TOP_LATER,4_* 5_* 6_*)
+	$(TOP_PNR) cts
+	$(TOP_PNR) -j $(PNR_THREADS) all_defs
+	grep -h "FLW-096\|FLW-097" $(TOP_LOGS)/4_1_cts.log
+
+.PHONY: top-route
+top-route:
+	test -f $(TOP_RESULTS)/4_cts.odb || $(MAKE) --no-print-directory top-cts
+	$(call TOP_LATER,5_* 6_*)
+	$(TOP_PNR) route
+	$(TOP_PNR) -j $(PNR_THREADS) all_defs
+	grep -h "GRT-9010\|GRT-9011\|GRT-0018" $(TOP_LOGS)/5_1_grt.log | tail -3
+	grep -h "Number of violations" $(TOP_LOGS)/5_2_route.log | tail -1
+
+# final database, DEF, netlist, SPEF and the GDS merged with the slice's
+.PHONY: top-gds
+top-gds:
+	test -f $(TOP_RESULTS)/5_route.odb || $(MAKE) --no-print-directory top-route
+	test -f $(TOP_SLICE_GDS) || (echo "top-gds: no slice GDS $(TOP_SLICE_GDS)"; exit 1)
+	$(call TOP_LATER,6_*)
+	$(TOP_PNR) finish
+	$(TOP_PNR) -j $(PNR_THREADS) all_defs
+
+# sign-off of the routed top: timing alone while closing, then in full
+.PHONY: top-signoff-timing top-signoff
+top-signoff-timing:
+	signoff run $(TOP_TOML) -D stepping=$(TOP_STEPPING) -D slice_views=$(TOP_SLICE_VIEWS) \
+		--only slack,electrical,clocks --out $(TOP_BUILD)/so_timing -j $(PNR_THREADS)
+
+top-signoff:
+	signoff run $(TOP_TOML) -D stepping=$(TOP_STEPPING) -D slice_views=$(TOP_SLICE_VIEWS) \
+		--out $(TOP_BUILD)/signoff -j 8

@@ -63,3 +63,10 @@ set_output_delay {*}$outside -min 0 [get_ports {pt_out[*]}]
 
 set_input_delay -clock ref_clk -max 5000 [get_ports ref_rst_n]
 set_input_delay -clock ref_clk -min 0 [get_ports ref_rst_n]
+
+# The time base's toggle and running flag cross into clk through two-flop
+# synchronizers, whose first stages take their scan inputs in this mode. The
+# crossing keeps the functional bound of one clk period with no hold check, since
+# the two clocks have trees of their own.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks clk]

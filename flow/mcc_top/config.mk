@@ -23,7 +23,9 @@ export FLOW_SCAN_FREE = 1
 export SLICE_LEF ?= $(PROJECT_DIR)/build/slice/abstract/mcc_slice.lef
 export SLICE_LIB_SLOW ?= $(PROJECT_DIR)/build/slice/abstract/mcc_slice_slow.lib
 export SLICE_LIB_FAST ?= $(PROJECT_DIR)/build/slice/abstract/mcc_slice_fast.lib
+export SLICE_GDS ?= $(PROJECT_DIR)/build/slice/abstract/mcc_slice.gds
 export ADDITIONAL_LEFS = $(SLICE_LEF)
+export ADDITIONAL_GDS = $(SLICE_GDS)
 
 # cells: LVT first, so flops and clock buffers are LVT; SLVT is left out
 export ASAP7_USE_VT = LVT RVT
@@ -56,9 +58,11 @@ export SCAN_CHAINS = $(foreach chain,0 1 2 3 4 5 6,scan_in[$(chain)]:scan_out[$(
 	scan_in[7]:scan_out[7]:ref_clk
 export SCAN_COLUMN_UM = 12
 export SCAN_SYNC_FIRST = *sync*.stage1_q*
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 
 # placement
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.50
+export TABLE_DENSITY = 0.40
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS = 1
@@ -67,13 +71,37 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place_ports.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place_release.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 
-# clock tree and repair
+# clock tree
+# Our own trunk runs along the spine to a tap in each column (cts_pre.tcl), and
+# the tree builder grows the trees below the taps with the slice's own buffer,
+# so that the slices' insertion delays and the top's leaves track across corners.
+# The skew bound keeps the builder from spending skew on setup, and the sink
+# slew leaves room under the 60 ps limit at the typical corner.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_pre.tcl
+export CLOCK_TRUNK_BUFFER = BUFx12_ASAP7_75t_L
+export CLOCK_TRUNK_STEP = 80
+export CTS_ARGS = -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
+	-max_skew 20 -max_sink_slew 50 -apply_ndr half
+
+# After the tree each slice clock pin gets a buffer, of the size in this list that
+# comes nearest, that leaves the slice's registers level with the top's at the
+# slow corner (clock_balance.tcl).
+export CLOCK_BALANCE_SCENE = slow
+export CLOCK_SLICE_TOLERANCE = 5
+export CLOCK_SLICE_BUFFERS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L
+
+# repair after the tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 
 # routing: M1-M7 for signals; M8 and M9 carry the power mesh
+# The repair at global route buffers every net into or over a slice against
+# crosstalk that no limit asks for (13,400 buffers in 13,300 nets). Timing is
+# repaired after the tree with margins at both corners, so that step is left out.
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_pre.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -14,6 +14,37 @@ proc cells_named {block pattern} {
   return $found
 }
 
+# Combinational cells in the fan-in of the given registers, back to the nearest
+# registers, ports or blocks. Synthesis names only the registers after their
+# unit, so this is how a unit's logic is found in the flat netlist.
+proc fan_in_cone {instances} {
+  set cone [dict create]
+  set visited [dict create]
+  set nets {}
+  foreach inst $instances {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+    }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lreplace $nets end end]
+    if {[dict exists $visited $net] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    dict set visited $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential] || [dict exists $cone $inst]} continue
+      dict set cone $inst 1
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend nets [$input getNet] }
+      }
+    }
+  }
+  dict keys $cone
+}
+
 # A box as tall as the spine, centred on x, wide enough for the cells at the density.
 proc spine_box {block instances x density spine} {
   lassign $spine x0 y0 x1 y1
@@ -28,10 +59,14 @@ proc spine_box {block instances x density spine} {
 
 # The pending table sits in the middle of the spine, at the channel between columns 1
 # and 2, with the lookup registers and arbiter that close its one-cycle merge loop.
+# Its region takes the compare and merge logic too: with the registers alone, that
+# logic spread 50 um either side and its wires overflowed the spine at the region's
+# edges. A density of 0.45 leaves room for the pins of the wide compare.
 lassign [outline::slice_origin $plan 1] column1_x
 set table_x [expr {$column1_x + [dict get $plan slice_width] + [dict get $plan channel] / 2}]
 set table [concat [cells_named $block u_pending.*] [cells_named $block u_lookup_arb.*]]
-guide $block pending_table INCLUSIVE [spine_box $block $table $table_x 0.5 $spine] $table
+set table [concat $table [fan_in_cone $table]]
+guide $block pending_table INCLUSIVE [spine_box $block $table $table_x $::env(TABLE_DENSITY) $spine] $table
 
 # The spine register stands about 170 um from the west edge, so that no stage of the
 # return path has more than about 270 um of wire.
