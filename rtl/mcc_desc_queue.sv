@@ -252,13 +252,33 @@ module mcc_desc_queue #(
   assign lookup_partners = lookup_partners_q;
   assign lookup_slot = lookup_slot_q;
 
+  // Check arming
+  // Registers start random in gate-level runs, and the reset pipeline can then
+  // give a false reset of up to three edges. The checks are armed after four
+  // reset edges in a row, the minimum reset, and the count is kept in bits
+  // because a bit starts at 0 even from a random start.
+  bit [1:0] reset_edges;
+  bit       checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      if (reset_edges == 2'd3) begin
+        checks_armed <= 1'b1;
+      end else begin
+        reset_edges <= reset_edges + 2'd1;
+      end
+    end else begin
+      reset_edges <= '0;
+    end
+  end
+
   // Checks
   logic [31:0] slot_valid_all;
 
   assign slot_valid_all = 32'(slot_valid_q);
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       if (enqueue) begin
         assert (!slot_valid_all[free_slot_q])
           else $error("enqueue into occupied slot %0d", free_slot_q);

@@ -122,14 +122,34 @@ module mcc_l2_req #(
   assign req_valid = out_valid_q;
   assign req_data  = {19'd0, out_data_q};
 
+  // Check arming
+  // Registers start random in gate-level runs, and the reset pipeline can then
+  // give a false reset of up to three edges. The checks are armed after four
+  // reset edges in a row, the minimum reset, and the count is kept in bits
+  // because a bit starts at 0 even from a random start.
+  bit [1:0] reset_edges;
+  bit       checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n_q) begin
+      if (reset_edges == 2'd3) begin
+        checks_armed <= 1'b1;
+      end else begin
+        reset_edges <= reset_edges + 2'd1;
+      end
+    end else begin
+      reset_edges <= '0;
+    end
+  end
+
   // Checks
   property queue_bounded;
-    @(posedge clk) disable iff (reset_n_q !== 1'b1)
+    @(posedge clk) disable iff (!checks_armed || reset_n_q !== 1'b1)
       !(push && (count_q == 4'(DEPTH)));
   endproperty
 
   property request_held;
-    @(posedge clk) disable iff (reset_n_q !== 1'b1)
+    @(posedge clk) disable iff (!checks_armed || reset_n_q !== 1'b1)
       (out_valid_q && !req_ready) |=> (out_valid_q && $stable(out_data_q));
   endproperty
 

@@ -171,8 +171,28 @@ module mcc_landing (
     end
   end
 
+  // Check arming
+  // Registers start random in gate-level runs, and the reset pipeline can then
+  // give a false reset of up to three edges. The checks are armed after four
+  // reset edges in a row, the minimum reset, and the count is kept in bits
+  // because a bit starts at 0 even from a random start.
+  bit [1:0] reset_edges;
+  bit       checks_armed;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      if (reset_edges == 2'd3) begin
+        checks_armed <= 1'b1;
+      end else begin
+        reset_edges <= reset_edges + 2'd1;
+      end
+    end else begin
+      reset_edges <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       for (int i = 0; i < 2; i++) begin
         assert (!(sram_write[i] && sram_read[i]))
           else $error("buffer %0d written and read in one cycle", i);
@@ -202,7 +222,7 @@ module mcc_landing (
 
   // A beat is written at the edge after it is taken in
   for (genvar i = 0; i < 2; i++) begin : g_latency
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!checks_armed || !rst_n)
       (beat_valid && beat_buffer == 1'(i)) |=> (sram_write[i] && sram_address[i] == $past(beat_index)))
       else $error("beat for buffer %0d not written one cycle after it arrived", i);
   end

@@ -151,14 +151,34 @@ module mcc_lookup_arb (
 
   assign lookup_core = grant_q;
 
+  // Check arming
+  // Registers start random in gate-level runs, and the reset pipeline can then
+  // give a false reset of up to three edges. The checks are armed after four
+  // reset edges in a row, the minimum reset, and the count is kept in bits
+  // because a bit starts at 0 even from a random start.
+  bit [1:0] reset_edges;
+  bit       checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n_q) begin
+      if (reset_edges == 2'd3) begin
+        checks_armed <= 1'b1;
+      end else begin
+        reset_edges <= reset_edges + 2'd1;
+      end
+    end else begin
+      reset_edges <= '0;
+    end
+  end
+
   // Checks
   property grant_held;
-    @(posedge clk) disable iff (reset_n_q !== 1'b1)
+    @(posedge clk) disable iff (!checks_armed || reset_n_q !== 1'b1)
       (grant_q & ~hold_valid_q) == '0;
   endproperty
 
   property grant_one;
-    @(posedge clk) disable iff (reset_n_q !== 1'b1)
+    @(posedge clk) disable iff (!checks_armed || reset_n_q !== 1'b1)
       $onehot0(grant_q) && (lookup_valid == (grant_q != '0));
   endproperty
 

@@ -446,6 +446,26 @@ module mcc_pending (
     issue_slot   <= issue_slot_now;
   end
 
+  // Check arming
+  // Registers start random in gate-level runs, and the reset pipeline can then
+  // give a false reset of up to three edges. The checks are armed after four
+  // reset edges in a row, the minimum reset, and the count is kept in bits
+  // because a bit starts at 0 even from a random start.
+  bit [1:0] reset_edges;
+  bit       checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n_q) begin
+      if (reset_edges == 2'd3) begin
+        checks_armed <= 1'b1;
+      end else begin
+        reset_edges <= reset_edges + 2'd1;
+      end
+    end else begin
+      reset_edges <= '0;
+    end
+  end
+
   // Checks
   logic [ENTRIES-1:0] complete_now;
 
@@ -456,27 +476,27 @@ module mcc_pending (
   end
 
   property no_merge_into_issue;
-    @(posedge clk) disable iff (reset_n_q !== 1'b1)
+    @(posedge clk) disable iff (!checks_armed || reset_n_q !== 1'b1)
       (merge_sel & issue_now) == '0;
   endproperty
 
   property one_issue;
-    @(posedge clk) disable iff (reset_n_q !== 1'b1)
+    @(posedge clk) disable iff (!checks_armed || reset_n_q !== 1'b1)
       $onehot0(issue_now);
   endproperty
 
   property issue_to_idle_slices;
-    @(posedge clk) disable iff (reset_n_q !== 1'b1)
+    @(posedge clk) disable iff (!checks_armed || reset_n_q !== 1'b1)
       (issue_mask_now & busy_q) == '0;
   endproperty
 
   property ready_matches_state;
-    @(posedge clk) disable iff (reset_n_q !== 1'b1)
+    @(posedge clk) disable iff (!checks_armed || reset_n_q !== 1'b1)
       ready_q == (gathering & (entry_nomerge | forced_q | expired_q | {ENTRIES{absent_q}} | complete_now));
   endproperty
 
   property done_of_issued;
-    @(posedge clk) disable iff (reset_n_q !== 1'b1)
+    @(posedge clk) disable iff (!checks_armed || reset_n_q !== 1'b1)
       (done_entry & ~issued_q) == '0;
   endproperty
 

@@ -47,6 +47,26 @@ module mcc_phase_count #(
   assign done_select[2] = complete[2] && complete[1:0] == 2'b00;
   assign done_select[3] = complete[3] && complete[2:0] == 3'b000;
 
+  // Check arming
+  // Registers start random in gate-level runs, and the reset pipeline can then
+  // give a false reset of up to three edges. The checks are armed after four
+  // reset edges in a row, the minimum reset, and the count is kept in bits
+  // because a bit starts at 0 even from a random start.
+  bit [1:0] reset_edges;
+  bit       checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      if (reset_edges == 2'd3) begin
+        checks_armed <= 1'b1;
+      end else begin
+        reset_edges <= reset_edges + 2'd1;
+      end
+    end else begin
+      reset_edges <= '0;
+    end
+  end
+
   // Byte counters
   for (genvar p = 0; p < 4; p++) begin : g_phase
     logic        enqueue_here;
@@ -91,7 +111,7 @@ module mcc_phase_count #(
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (checks_armed && rst_n) begin
         assert (signed'({1'b0, byte_count_q[p]}) + (COUNT_WIDTH + 1)'(signed'(delta_q)) >= 0)
           else $error("phase %0d byte count underflow", p);
         if (enqueue_here) begin

@@ -637,9 +637,28 @@ module mcc_top (
     .pt_out (pt_out)
   );
 
+  // Check arming
+  // Registers start random in gate-level runs, so the checks are armed after
+  // four rst_n edges in a row, the minimum reset, as in the units below. The
+  // count is kept in bits because a bit starts at 0 even from a random start.
+  bit [1:0] reset_edges;
+  bit       checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      if (reset_edges == 2'd3) begin
+        checks_armed <= 1'b1;
+      end else begin
+        reset_edges <= reset_edges + 2'd1;
+      end
+    end else begin
+      reset_edges <= '0;
+    end
+  end
+
   // Checks
   property pass_through_latency;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
       pt_out === $past(pt_in, 2);
   endproperty
 
@@ -651,7 +670,7 @@ module mcc_top (
     localparam int DELAY = ((s % 4) == 0) ? 2 : 3;
 
     property return_latency;
-      @(posedge clk) disable iff (rst_n !== 1'b1)
+      @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
         beat_valid[s] |->
           ($past(u_l2_ret_0.forward, DELAY) && ($past(u_l2_ret_0.port_index, DELAY) == beat_index[s])
             && ($past(u_l2_ret_0.port_data_q, DELAY) == beat_data[s]))

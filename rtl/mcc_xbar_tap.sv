@@ -95,14 +95,34 @@ module mcc_xbar_tap (
     beat_slot   <= record_slot_q;
   end
 
+  // Check arming
+  // Registers start random in gate-level runs, and the reset pipeline can then
+  // give a false reset of up to three edges. The checks are armed after four
+  // reset edges in a row, the minimum reset, and the count is kept in bits
+  // because a bit starts at 0 even from a random start.
+  bit [1:0] reset_edges;
+  bit       checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n_q) begin
+      if (reset_edges == 2'd3) begin
+        checks_armed <= 1'b1;
+      end else begin
+        reset_edges <= reset_edges + 2'd1;
+      end
+    end else begin
+      reset_edges <= '0;
+    end
+  end
+
   // Checks
   property one_channel;
-    @(posedge clk) disable iff (reset_n_q !== 1'b1)
+    @(posedge clk) disable iff (!checks_armed || reset_n_q !== 1'b1)
       $onehot0(tag_hit);
   endproperty
 
   property record_free_at_write;
-    @(posedge clk) disable iff (reset_n_q !== 1'b1)
+    @(posedge clk) disable iff (!checks_armed || reset_n_q !== 1'b1)
       record_write |-> !record_valid_q;
   endproperty
 
