@@ -13,7 +13,9 @@ POPPY := poppy
 # The caller exports SYNTH_TOP, SYNTH_OUT, SYNTH_RTL, SYNTH_SDC, SYNTH_LIBS,
 # SYNTH_MACRO_LIBS, SYNTH_LEFS, SYNTH_DONT_USE, SYNTH_THREADS, SYNTH_PARAMETERS
 # and SYNTH_BLACKBOXES.
-SYNTHESIZE = TMPDIR=/tmp $(GATESYN) --run-record $$SYNTH_OUT/run.json $(TOOLS)/synth.tcl
+# The inner shell reads SYNTH_OUT from the caller's environment, which the
+# outer one would expand before the caller's assignments take effect.
+SYNTHESIZE = TMPDIR=/tmp sh -c '$(GATESYN) --run-record "$$SYNTH_OUT/run.json" $(TOOLS)/synth.tcl'
 
 # place and route: the stock flow's make file, with the router as its OpenROAD
 PNR_THREADS := 4
