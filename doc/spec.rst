@@ -145,7 +145,17 @@ the slice boundary cover every depth up to 32.
    * - 24
      - 8,753
    * - 20 (this build)
-     - about 8,500
+     - 9,698 routed, with hold buffers and taps
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 710efd6, with ``QUEUE_DEPTH`` 20. The slice
+outline was then set so that its placed cells take 50% of the core outside the
+two SRAM footprints (49.3% measured, 1,456 um2 of cells), which gives
+90.72 x 67.50 um, and both levels were rebuilt on it. The top's die is
+484.92 x 219.24 um in stepping A. After the freeze an RTL change needs a
+reason from a report, a review or a failing test, named in its commit.
 
 Partition boundary
 ------------------

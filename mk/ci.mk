@@ -19,7 +19,7 @@ $(CI_TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) tools/synth.tcl
 
 .PHONY: ci-function
 ci-function:
-	signoff run signoff/mcc_top.toml --only lock,design,bench,mutants -j $(CI_THREADS) \
+	signoff run signoff/mcc_top.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) \
 		--out $(CI_BUILD)/mcc_top-function
 	signoff run signoff/mcc_slice.toml --only lock,design -j $(CI_THREADS) \
 		--out $(CI_BUILD)/mcc_slice-function

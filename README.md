@@ -35,10 +35,13 @@ routing are in progress. What is open is listed below and in
 | power | about 160 mW planned | slice 13.5 mW with its SRAMs' 2.5 mW each; top not run | 51e48a7, mcc_slice-02 |
 | sign-off | SIGNOFF PASS at both levels, both steppings | slice 26 of 28 checks (gate simulation, record); top not run | 51e48a7, mcc_slice-02 |
 
+The RTL is frozen at commit 710efd6 (see the specification, "RTL freeze");
+later RTL changes name the report, review or failing test behind them.
+
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
-needs. It runs sign-off's lock, design, bench and mutant checks, takes the
+needs. It runs sign-off's lock, design, bench, coverage and mutant checks, takes the
 slice through placement with its equivalence proof, early constraint checks
 and floorplan check, and runs the early checks on the top's synthesized
 netlist. It takes about 11 minutes on 6 cores.
@@ -79,10 +82,7 @@ which tool runs each step.
 
 ## Open items
 
-- The RTL assertions fire from random start states in gate-level simulation,
-  before reset has acted (`mcc_slice:gatesim`).
 - `runs/signoff.csv` has no recorded row yet (`mcc_slice:record`).
 - The top's clock tree, routing, GDS and sign-off, and its congestion around
   the pending table.
 - Stepping B's layout and the comparison of its kept pins.
-- RTL freeze is not declared yet.
