@@ -135,9 +135,6 @@ module mcc_l2_agent #(
             entry.fetch = waiting;
             entry.fetch.accept_edge = cycle;
             entry.due = cycle + longint'(rng.range(env.latency_min[PORT], env.latency_max[PORT]));
-            if (env.hold_until.exists(longint'(waiting.tile)) && env.hold_until[longint'(waiting.tile)] > entry.due) begin
-              entry.due = env.hold_until[longint'(waiting.tile)];
-            end
             for (int i = 0; i < waiting.beats; i++) begin
               if (env.shuffle[PORT]) begin
                 entry.indices.insert(rng.range(0, entry.indices.size()), i);
@@ -179,7 +176,7 @@ module mcc_l2_agent #(
           pick = -1;
           due_count = 0;
           foreach (owed[i]) begin
-            if (owed[i].due <= next_edge) begin
+            if (owed[i].due <= next_edge && !env.held(owed[i].fetch.tile, next_edge)) begin
               due_count++;
               if (pick < 0) begin
                 pick = i;
@@ -189,7 +186,7 @@ module mcc_l2_agent #(
           if (env.shuffle[PORT] && due_count > 1) begin
             slot = rng.range(0, due_count - 1);
             foreach (owed[i]) begin
-              if (owed[i].due <= next_edge) begin
+              if (owed[i].due <= next_edge && !env.held(owed[i].fetch.tile, next_edge)) begin
                 if (slot == 0) begin
                   pick = i;
                 end

@@ -392,6 +392,66 @@ module mcc_tb;
     end
   endfunction
 
+  function automatic void hold_tile(logic [34:0] tile);
+    env.hold_until[longint'(tile)] = 64'h7FFF_FFFF_FFFF_FFFF;
+  endfunction
+
+  function automatic void release_tile(logic [34:0] tile);
+    env.hold_until[longint'(tile)] = cycle;
+  endfunction
+
+  // Every descriptor queued for these cores is accepted, and `settle` cycles
+  // more let its lookup reach a table that is not full
+  task automatic wait_accepted(logic [7:0] cores, string label, int settle = 40, int limit = 2000);
+    longint start;
+    bit open;
+    start = cycle;
+    do begin
+      @(posedge clk);
+      open = 0;
+      for (int c = 0; c < CORES; c++) begin
+        if (cores[c] && (env.to_send[c].size() > 0 || env.presenting[c])) begin
+          open = 1;
+        end
+      end
+      if (open && cycle - start > limit) begin
+        now_edge = cycle;
+        fail($sformatf("%s: descriptors of cores %b not accepted after %0d cycles", label, cores, limit));
+        env.report_open();
+        finish_run();
+      end
+    end while (open);
+    step(settle);
+  endtask
+
+  // The first fetch of a tile has returned all its beats
+  task automatic wait_returned(logic [34:0] tile, string label, int limit = 5000);
+    longint start;
+    mcc_fetch fetch;
+    start = cycle;
+    wait_fetches(tile, 1, label, limit);
+    fetch = env.fetches.find(tile, 0);
+    while (!fetch.complete) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        now_edge = cycle;
+        fail($sformatf("%s: %s not returned after %0d cycles", label, fetch.describe(), limit));
+        env.report_open();
+        finish_run();
+      end
+    end
+  endtask
+
+  function automatic void expect_tag(logic [34:0] tile, int tag, string label);
+    mcc_fetch fetch;
+    fetch = env.fetches.find(tile, 0);
+    if (fetch == null) begin
+      fail($sformatf("%s: tile %h has no fetch", label, tile));
+    end else if (fetch.tag != tag) begin
+      fail($sformatf("%s: %s, expected tag %0d", label, fetch.describe(), tag));
+    end
+  endfunction
+
   // Configuration packets, on one channel or on both at one edge
   task automatic configure(int port, int timeout, logic [7:0] merge_enable, output longint at_edge);
     injected_beat_t item;
@@ -953,6 +1013,34 @@ module mcc_tb;
     $display("queue depth: %0d copies accepted while none could complete", accepted);
     set_l2(10, 10, 100, 0, 0);
 
+    // Every slot in use: two landed tiles that the rotator cannot drain for
+    // want of credits, sixteen copies in the table, one in each lookup
+    // register, and one more descriptor in the input register. The second
+    // round must find again every slot that the first one freed.
+    for (int round = 0; round < 2; round++) begin
+      env.credit_stall_percent[5] = 100;
+      accepted = env.cores[5].accepted;
+      for (int i = 0; i < 2; i++) begin
+        tile = new_tile();
+        send(5, make_desc(5, tile, 2048, 0, 3, 0, 8'h00));
+        wait_returned(tile, "every slot");
+      end
+      for (int i = 0; i < QUEUE_DEPTH + 4; i++) begin
+        send(5, make_desc(5, new_tile(), 32, env.random.range(0, 31), 3, 0, 8'h00));
+      end
+      open_phase[5][3] = 1;
+      step(200);
+      accepted = env.cores[5].accepted - accepted;
+      $display("every slot: core 5 accepted %0d copies in round %0d", accepted, round);
+      if (accepted != QUEUE_DEPTH + 1) begin
+        fail($sformatf("every slot: core 5 accepted %0d copies with every slot in use, expected %0d", accepted,
+                       QUEUE_DEPTH + 1));
+      end
+      env.credit_stall_percent[5] = 0;
+      close_barriers();
+      wait_quiet("every slot");
+    end
+
     // Fill credit starvation: one credit for a long copy
     env.credit_initial[2] = 1;
     env.credit_delay_max[2] = 3;
@@ -1129,12 +1217,225 @@ module mcc_tb;
     end
     configure(1, 1, 8'hFF, at_edge);
     wait_quiet("full table with a long timeout");
+
+    waiting_lookup(0, 1500);
+    waiting_lookup(5, 1500);
+    full_with_ready_oldest();
+  endtask
+
+  // A lookup that finds the table full keeps the table's lookup slot until it
+  // is placed, so other cores cannot overtake it however long they press. The
+  // table is filled with entries that wait for the waiter, which then asks
+  // for a tile of its own. Once its lookup waits at the table the other cores
+  // press with unicast copies. The waiting lookup forces the oldest entry out,
+  // whose slice is idle, and takes that entry when the fetch has returned, so
+  // none of the later copies may be requested before it.
+  task automatic waiting_lookup(int waiter, int duration);
+    logic [34:0] tile;
+    logic [34:0] pressed[$];
+    logic [7:0] others;
+    longint at_edge;
+    longint start;
+    longint accepted;
+    longint waited;
+    longint bound;
+    int core;
+    mcc_copy copy;
+    mcc_fetch fetch;
+    mcc_fetch other;
+
+    set_l2(20, 20, 100, 0, 0);
+    configure(0, 255, 8'hFF, at_edge);
+    step(8);
+    others = ~8'(1 << waiter);
+
+    core = waiter;
+    for (int i = 0; i < ENTRIES; i++) begin
+      core = (core + 1) % CORES;
+      if (core == waiter) begin
+        core = (core + 1) % CORES;
+      end
+      send(core, make_desc(core, new_tile(), 32, 0, 1, 0, 8'(1 << waiter)));
+      open_phase[core][1] = 1;
+    end
+    wait_accepted(others, "waiting lookup");
+
+    tile = new_tile();
+    send(waiter, make_desc(waiter, tile, 32, 0, 1, 0, 8'h00));
+    open_phase[waiter][1] = 1;
+    wait_accepted(8'(1 << waiter), "waiting lookup", 8);
+    accepted = copy_of(tile, waiter).accept_edge;
+    start = cycle;
+    while (cycle < start + duration) begin
+      for (int c = 0; c < CORES; c++) begin
+        if (others[c] && env.to_send[c].size() == 0) begin
+          pressed.push_back(new_tile());
+          send(c, make_desc(c, pressed[$], 32, 0, 1, 0, 8'h00));
+        end
+      end
+      @(posedge clk);
+    end
+
+    bound = 2 * (env.latency_max[0] + 16);
+    wait_fetches(tile, 1, "waiting lookup", 1);
+    fetch = env.fetches.find(tile, 0);
+    waited = fetch.request_edge - accepted;
+    $display("waiting lookup: core %0d requested %0d cycles after acceptance, bound %0d", waiter, waited, bound);
+    if (waited > bound) begin
+      fail($sformatf("waiting lookup: core %0d waited %0d cycles on a full table, bound %0d", waiter, waited, bound));
+    end
+    foreach (pressed[i]) begin
+      other = env.fetches.find(pressed[i], 0);
+      for (int c = 0; c < CORES; c++) begin
+        copy = copy_of(pressed[i], c);
+        if (copy != null && other != null && other.request_edge < fetch.request_edge) begin
+          fail($sformatf("waiting lookup: %s of core %0d, accepted %0d cycles after the waiting copy, was requested before it",
+                         other.describe(), c, copy.accept_edge - accepted));
+        end
+      end
+    end
+
+    configure(1, 1, 8'hFF, at_edge);
+    close_barriers();
+    wait_quiet("waiting lookup");
+  endtask
+
+  // When the table fills, its oldest gathering entry is a no-merge copy that
+  // is ready already and blocked on its busy slice. The full table forces
+  // nothing more, and the waiting lookup takes the first entry that frees.
+  task automatic full_with_ready_oldest();
+    logic [34:0] held;
+    logic [34:0] lone;
+    logic [34:0] tile;
+    logic [34:0] filler[ENTRIES - 2];
+    longint at_edge;
+    longint freed;
+    int core;
+
+    set_l2(20, 20, 100, 0, 0);
+    configure(0, 255, 8'hDF, at_edge);
+    step(8);
+
+    // Entry 0 keeps slice 5 busy, entry 1 is core 5's no-merge copy behind it
+    held = new_tile();
+    hold_tile(held);
+    send(5, make_desc(5, held, 2048, 0, 2, 0, 8'h00));
+    wait_fetches(held, 1, "ready oldest");
+    lone = new_tile();
+    send(5, make_desc(5, lone, 32, 0, 2, 0, 8'h40));
+    open_phase[5][2] = 1;
+    wait_accepted(8'h20, "ready oldest");
+    expect_tag(held, 0, "ready oldest");
+
+    // Entries 2 to 15 wait for core 7, which never asks for their tiles
+    core = 0;
+    for (int i = 0; i < ENTRIES - 2; i++) begin
+      filler[i] = new_tile();
+      send(core, make_desc(core, filler[i], 32, 0, 2, 0, 8'h80));
+      open_phase[core][2] = 1;
+      core = core == 4 ? 6 : core == 6 ? 0 : core + 1;
+    end
+    wait_accepted(8'h5F, "ready oldest");
+
+    tile = new_tile();
+    send(7, make_desc(7, tile, 32, 0, 2, 0, 8'h00));
+    open_phase[7][2] = 1;
+    wait_accepted(8'h80, "ready oldest", 200);
+    for (int i = 0; i < ENTRIES - 2; i++) begin
+      expect_fetches(filler[i], 0, "ready oldest, a gathering entry forced");
+    end
+    expect_fetches(lone, 0, "ready oldest, issue to a busy slice");
+    expect_fetches(tile, 0, "ready oldest, lookup placed in a full table");
+
+    release_tile(held);
+    wait_returned(held, "ready oldest");
+    freed = env.fetches.find(held, 0).last_beat_edge;
+    wait_fetches(tile, 1, "ready oldest", 60);
+    $display("ready oldest: waiting copy requested %0d cycles after the last beat that freed an entry",
+             env.fetches.find(tile, 0).request_edge - freed);
+    if (env.fetches.find(tile, 0).request_edge - freed > 40) begin
+      fail($sformatf("ready oldest: waiting copy requested %0d cycles after an entry freed",
+                     env.fetches.find(tile, 0).request_edge - freed));
+    end
+    expect_tag(tile, 0, "ready oldest");
+    for (int i = 0; i < ENTRIES - 2; i++) begin
+      expect_fetches(filler[i], 0, "ready oldest, a gathering entry forced");
+    end
+
+    configure(1, 1, 8'hFF, at_edge);
+    close_barriers();
+    wait_quiet("ready oldest");
+  endtask
+
+  // L2 holds the request register of port 0. The request stays unchanged
+  // until it is taken, and the table goes on issuing to port 1, which has
+  // fewer beats outstanding. Then both ports hold their requests.
+  task automatic request_held();
+    logic [34:0] first;
+    logic [34:0] second;
+    logic [34:0] tile;
+    longint held_from;
+    mcc_fetch fetch;
+
+    set_l2(10, 10, 100, 0, 0);
+    set_cores(FILL_CREDITS_MAX, 0, 0, 0);
+    env.ready_percent[0] = 0;
+    first = new_tile();
+    send(0, make_desc(0, first, 2048, 0, 0, 0, 8'h00));
+    open_phase[0][0] = 1;
+    wait_fetches(first, 1, "request held");
+    held_from = env.fetches.find(first, 0).request_edge;
+    if (env.fetches.find(first, 0).port != 0) begin
+      fail("request held: the first fetch of an idle block went to port 1");
+    end
+
+    second = new_tile();
+    send(1, make_desc(1, second, 32, 0, 0, 0, 8'h00));
+    open_phase[1][0] = 1;
+    wait_returned(second, "request held, fetch on the other port", 200);
+    expect_prompt(second, 1, 40, "request held, fetch on the other port");
+    if (env.fetches.find(second, 0).port != 1) begin
+      fail("request held: a fetch went to the held port with more beats outstanding");
+    end
+
+    // Ready entries for every other slice pile up behind the held request
+    for (int c = 2; c < CORES; c++) begin
+      tile = new_tile();
+      send(c, make_desc(c, tile, 32 * env.random.range(1, 64), env.random.range(0, 31), 0, 0, 8'h00));
+      open_phase[c][0] = 1;
+    end
+    step(300);
+    foreach (env.fetches.fetches[i]) begin
+      fetch = env.fetches.fetches[i];
+      if (fetch.port == 0 && fetch.request_edge > held_from) begin
+        fail($sformatf("request held: %s appeared while port 0 held %s", fetch.describe(),
+                       env.fetches.find(first, 0).describe()));
+      end
+    end
+    if (!env.request_waiting[0]) begin
+      fail("request held: port 0 dropped its request");
+    end
+
+    // Both ports held
+    env.ready_percent[0] = 100;
+    step(40);
+    env.ready_percent[0] = 0;
+    env.ready_percent[1] = 0;
+    for (int c = 0; c < CORES; c++) begin
+      send(c, make_desc(c, new_tile(), 32 * env.random.range(1, 64), env.random.range(0, 31), 0, 0, 8'h00));
+    end
+    step(300);
+    set_l2(10, 10, 100, 0, 0);
+    close_barriers();
+    wait_quiet("request held");
   endtask
 
   // Fill and L2 back pressure with random traffic
   task automatic test_backpressure();
     logic [34:0] tile;
     longint at_edge;
+
+    request_held();
 
     randomize_agents();
     configure(0, env.random.range(1, 6), 8'hFF, at_edge);
@@ -1213,6 +1514,152 @@ module mcc_tb;
         fail($sformatf("broadcast waited %0d cycles among unicast streams", waited));
       end
     end
+
+    broadcast_draining();
+    blocked_second();
+  endtask
+
+  // Broadcast among slices whose buffers free one at a time. With ref_rst_n
+  // held every entry is ready at once. Every slice first holds two landed
+  // tiles that its rotator cannot drain for want of fill credits, then all
+  // cores ask for one tile and for more unicast copies behind it. The credits
+  // come back one core at a time, so the slices open one by one. The tile is
+  // the oldest ready entry, so no later copy may take a slice before it.
+  task automatic broadcast_draining();
+    logic [34:0] wide;
+    logic [34:0] landed[CORES][2];
+    logic [34:0] later[CORES][2];
+    longint opened;
+    mcc_fetch fetch;
+    mcc_fetch other;
+
+    set_l2(20, 20, 100, 0, 0);
+    set_cores(FILL_CREDITS_MAX, 0, 0, 0);
+    ref_reset_request = 1;
+    repeat (3) @(posedge ref_clk);
+    step(4);
+
+    for (int c = 0; c < CORES; c++) begin
+      env.credit_stall_percent[c] = 100;
+      for (int i = 0; i < 2; i++) begin
+        landed[c][i] = new_tile();
+        send(c, make_desc(c, landed[c][i], 2048, 0, 3, 0, 8'h00));
+      end
+      open_phase[c][3] = 1;
+    end
+    for (int c = 0; c < CORES; c++) begin
+      for (int i = 0; i < 2; i++) begin
+        wait_returned(landed[c][i], "draining slices");
+      end
+    end
+    step(20);
+
+    wide = new_tile();
+    for (int c = 0; c < CORES; c++) begin
+      send(c, make_desc(c, wide, 1024, env.random.range(0, 31), 3, 0, 8'hFF));
+    end
+    wait_accepted(8'hFF, "draining slices");
+    for (int c = 0; c < CORES; c++) begin
+      for (int i = 0; i < 2; i++) begin
+        later[c][i] = new_tile();
+        send(c, make_desc(c, later[c][i], 256, env.random.range(0, 31), 3, 0, 8'h00));
+      end
+    end
+    wait_accepted(8'hFF, "draining slices");
+    expect_fetches(wide, 0, "draining slices, issue with no free buffer");
+
+    for (int c = 0; c < CORES; c++) begin
+      env.credit_stall_percent[c] = 0;
+      opened = cycle;
+      step(150);
+    end
+    wait_fetches(wide, 1, "draining slices", 300);
+    fetch = env.fetches.find(wide, 0);
+    for (int c = 0; c < CORES; c++) begin
+      for (int i = 0; i < 2; i++) begin
+        other = env.fetches.find(later[c][i], 0);
+        if (other != null && other.request_edge < fetch.request_edge) begin
+          fail($sformatf("draining slices: %s of core %0d was requested before the broadcast %s",
+                         other.describe(), c, fetch.describe()));
+        end
+      end
+    end
+    $display("draining slices: broadcast requested %0d cycles after the last core got its credits back",
+             fetch.request_edge - opened);
+
+    ref_reset_request = 0;
+    repeat (3) @(posedge ref_clk);
+    close_barriers();
+    wait_quiet("draining slices");
+    expect_fetches(wide, 1, "draining slices");
+    expect_beats(wide, 32, "draining slices");
+  endtask
+
+  // Only the oldest ready entry that cannot issue keeps others off its slices.
+  // Entry 14 is a copy for slice 0, which is busy. Entry 12, allocated after
+  // it, merges cores 0 and 1 and is blocked on slice 0 too. A later unicast
+  // copy for idle slice 1 must still issue at once. The tags show the entries.
+  task automatic blocked_second();
+    logic [34:0] held;
+    logic [34:0] refill;
+    logic [34:0] oldest;
+    logic [34:0] merged;
+    logic [34:0] lone;
+    longint at_edge;
+
+    set_l2(20, 20, 100, 0, 0);
+    configure(0, 255, 8'hFF, at_edge);
+    step(8);
+
+    held = new_tile();
+    hold_tile(held);
+    send(0, make_desc(0, held, 2048, 0, 2, 0, 8'h00));
+    wait_fetches(held, 1, "second blocked");
+
+    // Entries 1 to 11 and 13 wait for core 2, which never asks for their tiles
+    for (int i = 0; i < 11; i++) begin
+      send(3 + i % 5, make_desc(3 + i % 5, new_tile(), 32, 0, 2, 0, 8'h04));
+    end
+    wait_accepted(8'hF8, "second blocked");
+    refill = new_tile();
+    hold_tile(refill);
+    send(2, make_desc(2, refill, 64, 0, 2, 0, 8'h00));
+    wait_fetches(refill, 1, "second blocked");
+    send(4, make_desc(4, new_tile(), 32, 0, 2, 0, 8'h04));
+    wait_accepted(8'h10, "second blocked");
+
+    oldest = new_tile();
+    send(0, make_desc(0, oldest, 32, 0, 2, 0, 8'h00));
+    wait_accepted(8'h01, "second blocked");
+
+    release_tile(refill);
+    wait_returned(refill, "second blocked");
+    step(20);
+    merged = new_tile();
+    send(0, make_desc(0, merged, 32, 3, 2, 0, 8'h02));
+    send(1, make_desc(1, merged, 32, 5, 2, 0, 8'h01));
+    wait_accepted(8'h03, "second blocked");
+
+    lone = new_tile();
+    send(1, make_desc(1, lone, 32, 0, 2, 0, 8'h00));
+    wait_fetches(lone, 1, "second blocked", 200);
+    expect_prompt(lone, 1, 40, "second blocked");
+    expect_tag(held, 0, "second blocked");
+    expect_tag(refill, 12, "second blocked");
+    expect_tag(lone, 15, "second blocked");
+    expect_fetches(oldest, 0, "second blocked, issue to a busy slice");
+    expect_fetches(merged, 0, "second blocked, issue to a busy slice");
+
+    release_tile(held);
+    wait_fetches(merged, 1, "second blocked");
+    expect_tag(oldest, 14, "second blocked");
+    expect_tag(merged, 12, "second blocked");
+    configure(1, 1, 8'hFF, at_edge);
+    for (int c = 0; c < CORES; c++) begin
+      open_phase[c][2] = 1;
+    end
+    close_barriers();
+    wait_quiet("second blocked");
   endtask
 
   // rst_n alone: at each offset of a copy, in mid-traffic, then an access right after
@@ -1226,6 +1673,49 @@ module mcc_tb;
            env.window_end() + 1);
     end
     env.injected[0].push_back('{1, 8'd16, 8'hFF, 4'd0, env.window_end() + 1});
+  endtask
+
+  // rst_n while L2 still owes beats of a fetch. The L2 agent drops them, and
+  // the first fetch after reset takes the same tag from the empty table and
+  // the same port. Its beats must land the new tile in its own destinations
+  // only, and none of the old fetch's slices may see them.
+  task automatic reset_during_fetch();
+    logic [34:0] tile;
+    logic [34:0] next;
+    logic [7:0] cores;
+    mcc_fetch fetch;
+    int tag;
+    int port;
+
+    set_l2(20, 20, 100, 0, 0);
+    for (int trial = 0; trial < 2; trial++) begin
+      tile = new_tile();
+      send(3, make_desc(3, tile, 2048, 7, 0, 1, 8'h10));
+      send(4, make_desc(4, tile, 1024, 0, 0, 1, 8'h08));
+      wait_fetches(tile, 1, "reset during a fetch");
+      fetch = env.fetches.find(tile, 0);
+      tag = fetch.tag;
+      port = fetch.port;
+      while (fetch.returned < 10 + 30 * trial) begin
+        @(posedge clk);
+      end
+      reset_pulse(4);
+      forget_open_barriers();
+
+      next = new_tile();
+      cores = trial == 0 ? 8'h60 : 8'h10;
+      for (int c = 0; c < CORES; c++) begin
+        if (cores[c]) begin
+          send(c, make_desc(c, next, 2048 >> c % 2, 11 * c % 32, 1, 1, cores & ~8'(1 << c)), env.window_end() + 1);
+        end
+      end
+      wait_quiet("reset during a fetch");
+      expect_tag(next, tag, "reset during a fetch");
+      if (env.fetches.find(next, 0).port != port) begin
+        fail($sformatf("reset during a fetch: %s went to port %0d, the old fetch to port %0d",
+                       env.fetches.find(next, 0).describe(), env.fetches.find(next, 0).port, port));
+      end
+    end
   endtask
 
   // Three copies of one tile, merged, for the reset sweep
@@ -1251,6 +1741,8 @@ module mcc_tb;
     int last_write;
     int offset;
     bit near;
+
+    reset_during_fetch();
 
     set_l2(20, 20, 100, 0, 0);
     env.credit_junk = 1;

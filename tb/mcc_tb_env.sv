@@ -103,6 +103,11 @@ package mcc_tb_env;
       return reset_last + 3;
     endfunction
 
+    // L2 keeps back the beats of a tile until its hold ends
+    function bit held(logic [34:0] tile, longint at_edge);
+      return hold_until.exists(longint'(tile)) && hold_until[longint'(tile)] > at_edge;
+    endfunction
+
     function void flush(longint at_edge);
       for (int c = 0; c < CORES; c++) begin
         cores[c].flush();
