@@ -317,7 +317,9 @@ The models also had to settle points that the documents leave open.
 
 - An issue waits while the request register of the chosen port still holds a
   request that L2 has not taken. No entry issues in that cycle, and the other
-  port is not tried.
+  port is not tried. The RTL is simpler here: each port has a queue of eight
+  requests, as many as can be in flight, so an issue never waits for a port.
+  The model's single register covers the RTL's case and the harder one.
 - If the oldest gathering entry is ready already, a full table forces nothing
   more, and the lookup waits for an entry to free.
 - A forced entry counts as timed out, so it stays ready when the time base
@@ -330,33 +332,39 @@ Testbench tests
 ---------------
 
 Each counterexample and each settled point becomes a test of the top-level
-testbench.
+testbench. The last column names the bench run that holds it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 25 60 15
 
    * - test
      - what it drives and checks
+     - run
    * - broadcast among draining slices
      - With ``ref_rst_n`` held, the cores return fill credits so that the
        slices' buffers free one slice at a time, while unicast copies stream to
        every slice and all cores ask for tile W. Once every lookup of W has
        been made, no unicast copy accepted later for one of W's cores may be
        requested from L2 before W.
+     - broadcast
    * - lookup waiting on a full table
      - The table is filled with gathering entries, one core's lookup waits, and
        the other cores keep sending descriptors for new tiles. The waiting
        copy must be requested from L2 within a bound set by the table size and
        the L2 latency, however long the other cores go on.
+     - table_full
    * - reset during a fetch
      - ``rst_n`` is asserted while beats of a fetch are owed, and the L2 agent
        model drops them. The first fetch after reset reuses the tag and must
        land the new tile's bytes.
+     - reset_core
    * - request register held
      - ``l2_P_req_ready`` is held low with ready entries waiting. No second
        request may issue to that port, and the first must stay unchanged until
        it is taken.
+     - backpressure
    * - full table with a ready oldest entry
      - The oldest gathering entry is a no-merge entry when the table fills. The
        waiting lookup must be placed once an entry frees.
+     - table_full
