@@ -60,3 +60,13 @@ causes and fixes.
      - 1 gcell edge by 1 track after repair
      - 0
      - 90.72 x 67.50 um (6,124 um2), 1,542 um2 of cells
+   * - mcc_slice-03 (sign-off)
+     - 710efd6
+     - mcc_slice
+     - SIGNOFF PASS, 28 checks
+     - +87.5 slack
+     - 0
+     - +8.7 (FF)
+     - 1 gcell edge by 1 track after repair
+     - 0
+     - 90.72 x 67.50 um, 9,698 placed cells, 49.3% utilization

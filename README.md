@@ -11,9 +11,8 @@ and eight copies of a hardened slice (`mcc_slice`) with two SRAMs each.
 
 ![The routed slice, with its two SRAMs at the side edges](runs/mcc_slice.png)
 
-The design is not signed off yet. The slice is routed and its first full
-sign-off passes 26 of 28 checks; the top is placed and its clock tree and
-routing are in progress. What is open is listed below and in
+The design is not signed off yet. The slice reaches SIGNOFF PASS (run
+mcc_slice-03); the top is routed and its full sign-off is in progress. What is open is listed below and in
 `signoff/pending`.
 
 ## Targets and results
@@ -33,7 +32,7 @@ routing are in progress. What is open is listed below and in
 | SLVT share | at most 25% at each level | 0% at both levels | 51e48a7 (slice), d766027 (top) |
 | static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.24%; top not run | 51e48a7, mcc_slice-02 |
 | power | about 160 mW planned | slice 13.5 mW with its SRAMs' 2.5 mW each; top not run | 51e48a7, mcc_slice-02 |
-| sign-off | SIGNOFF PASS at both levels, both steppings | slice 26 of 28 checks (gate simulation, record); top not run | 51e48a7, mcc_slice-02 |
+| sign-off | SIGNOFF PASS at both levels, both steppings | slice SIGNOFF PASS; top not run yet; stepping B not laid out | 710efd6, mcc_slice-03 |
 
 The RTL is frozen at commit 710efd6 (see the specification, "RTL freeze");
 later RTL changes name the report, review or failing test behind them.
@@ -82,7 +81,6 @@ which tool runs each step.
 
 ## Open items
 
-- `runs/signoff.csv` has no recorded row yet (`mcc_slice:record`).
 - The top's clock tree, routing, GDS and sign-off, and its congestion around
   the pending table.
 - Stepping B's layout and the comparison of its kept pins.
