@@ -28,3 +28,6 @@ PNR_SCRIPT = $(LAYPNR) -no_init -threads $(PNR_THREADS) -exit $(1)
 
 # equivalence of a placed level against its RTL, with EQUIV_* in the environment
 EQUIVALENCE = bash $(TOOLS)/equiv.sh
+
+# recipes of the simulator
+include $(TOOLS)/poppy.mk $(TOOLS)/scan_sim.mk
