@@ -3,7 +3,6 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include tools/tools.mk
--include tools/poppy.mk
 include $(sort $(wildcard mk/*.mk))
 
 .PHONY: help

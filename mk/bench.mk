@@ -62,11 +62,11 @@ bench: $(BENCH_BINARY)
 	$(call BENCH_RUNS,$(BENCH_BINARY) +verilator+seed+1 $$plusargs +period_ns=$(BENCH_PERIOD) > $$log 2>&1)
 
 # The same runs in four states
-.PHONY: bench-poppy
-bench-poppy:
-	@test -n "$(BENCH_RTL)" || (echo "bench-poppy: $(BENCH_DESIGN) lists no RTL files"; exit 1)
-	@test -n "$(BENCH_TB)" || (echo "bench-poppy: $(BENCH_DESIGN) has no bench"; exit 1)
-	$(call BENCH_RUNS,$(call POPPY_BENCH,$(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB),$$plusargs +period_ns=$(BENCH_PERIOD),$$log))
+.PHONY: bench-four-state
+bench-four-state:
+	@test -n "$(BENCH_RTL)" || (echo "bench-four-state: $(BENCH_DESIGN) lists no RTL files"; exit 1)
+	@test -n "$(BENCH_TB)" || (echo "bench-four-state: $(BENCH_DESIGN) has no bench"; exit 1)
+	$(call BENCH_RUNS,$(call FOUR_STATE_BENCH,$(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB),$$plusargs +period_ns=$(BENCH_PERIOD),$$log))
 
 # A short four-state run in which no control output is unknown after reset
 .PHONY: xprop
@@ -74,7 +74,7 @@ xprop:
 	@test -n "$(BENCH_RTL)" || (echo "xprop: $(BENCH_DESIGN) lists no RTL files"; exit 1)
 	@test -n "$(BENCH_TB)" || (echo "xprop: $(BENCH_DESIGN) has no bench"; exit 1)
 	@mkdir -p $(BENCH_BUILD)
-	@$(call POPPY_BENCH,$(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB),+test=xprop +seed=1 +period_ns=$(BENCH_PERIOD),$(BENCH_BUILD)/xprop.log); \
+	@$(call FOUR_STATE_BENCH,$(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB),+test=xprop +seed=1 +period_ns=$(BENCH_PERIOD),$(BENCH_BUILD)/xprop.log); \
 	if $(call BENCH_JUDGE,$(BENCH_BUILD)/xprop.log); then \
 		echo "xprop: no control output unknown after reset (1 passed, 0 failed)"; \
 	else \

@@ -1,6 +1,5 @@
 # The project's own checks of the final layouts, and their bad cases
 
--include tools/scan_sim.mk
 
 CHECKS_BUILD := build/checks
 

@@ -47,7 +47,7 @@ netlist. It takes about 11 minutes on 6 cores.
 
 Other targets:
 
-- `make bench`, `make bench-poppy`, `make xprop`: the testbench in two
+- `make bench`, `make bench-four-state`, `make xprop`: the testbench in two
   simulators and the four-state reset check.
 - `make model`: the Murphi protocol models (needs the Debian package rumur;
   not part of CI).
