@@ -5,7 +5,7 @@ Monocacy-MCC (``mcc_top``) is one hard block in each processing cluster. It sits
 between the cluster's eight cores and its two L2 port agents, and a 288-bit bus
 between the neighbouring clusters crosses it from east to west. The block is
 built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C. Stepping A is
-484.92 x 222.48 um, and stepping B is 436.428 x 222.48 um.
+484.92 x 219.24 um, and stepping B is 436.428 x 219.24 um.
 
 The port-level contract is the *Monocacy-MCC interface*, and the budgets and
 floorplan are in the *Monocacy-MCC specification*. This note collects what the
@@ -169,7 +169,7 @@ layouts.
    * - GDS
      - the top with the eight slices merged in
    * - LEF
-     - abstract of ``mcc_top``, and of ``mcc_slice`` (90.72 x 69.12 um)
+     - abstract of ``mcc_top``, and of ``mcc_slice`` (90.72 x 67.50 um)
    * - Liberty
      - timing views of each level at SS, TT and FF
    * - netlist

@@ -537,10 +537,14 @@ keeps a bound. Nothing crosses from ``clk`` to ``ref_clk``. ``rst_n`` is
 synchronous to ``clk`` and ``ref_rst_n`` to ``ref_clk``, and each is timed as an
 ordinary input of its clock.
 
-The clock enters on the west edge at the spine's height, and a trunk along the
-spine feeds the four columns. The top's tree balances each slice's clock pin
-against the slice's insertion delay, so that port registers on both sides of the
-boundary agree within 30 ps. Inside a slice the SRAM clock pins hang on the same
+The clock enters on the west edge at the spine's height. A trunk of three
+repeaters runs east along the spine to the middle of the columns and splits in
+a two-level H into one tap for each column, and the tree builder grows the
+trees of the top's registers below the taps. Each slice's clock pin gets a
+delay buffer that brings it to the top's mean register arrival less the
+slice's own insertion delay from its timing view (554 - 185 = 368 ps at SS),
+so that port registers on both sides of the boundary agree within 30 ps (run
+mcc_top-02). Inside a slice the SRAM clock pins hang on the same
 tree as the flops, one buffer above the nearest leaf that drives flops alone.
 The SRAMs are then clocked one buffer delay ahead of the registers that feed
 them, which their data inputs need for hold (the run records).
@@ -560,16 +564,16 @@ east edge empty for stepping B.
 ::
 
           0     36.3                                                         430.3    436.4 484.9
-   222.5  +-----+----------------------------------------------------------------+----+---------+
+   219.2  +-----+----------------------------------------------------------------+----+---------+
           |     | north port buffers, cores 0 to 3                               |    |         |
-   217.1  |     +-------------+  +-------------+  +-------------+  +-------------+    |         |
+   213.8  |     +-------------+  +-------------+  +-------------+  +-------------+    |         |
           |     | slice 0     |  | slice 1     |  | slice 2     |  | slice 3     |    |         |
           |     | R0          |ch| R0          |ch| R0          |ch| R0          |    |         |
-   148.0  |     +-------------+  +-------------+  +-------------+  +-------------+    |         |
+   146.3  |     +-------------+  +-------------+  +-------------+  +-------------+    |         |
           |west | spine: return channels, taps, lookups, pending table,               |  east   |
           |strip| pass-through stages                                                 |  strip  |
           |     |                                                                     |         |
-    74.5  |     +-------------+  +-------------+  +-------------+  +-------------+    |         |
+    72.9  |     +-------------+  +-------------+  +-------------+  +-------------+    |         |
           |     | slice 4     |  | slice 5     |  | slice 6     |  | slice 7     |    |         |
           |     | MX          |ch| MX          |ch| MX          |ch| MX          |    |         |
      5.4  |     +-------------+  +-------------+  +-------------+  +-------------+    |         |
@@ -585,8 +589,8 @@ Slice
 
 The slice holds two fakeram7_64x256 SRAMs of 33.25 x 46.8 um, 1,556 um\ :sup:`2`
 each and 3,112 um\ :sup:`2` together, and about 8,500 placed standard cells.
-After global placement, with taps and scan flops, the cells take 1,536
-um\ :sup:`2`, about 0.18 um\ :sup:`2` a cell. The slice flow is given this area
+After global placement, with taps and scan flops, the cells take 1,456
+um\ :sup:`2`, about 0.17 um\ :sup:`2` a cell. The slice flow is given this area
 and computes the outline from it.
 
 The specification's utilization is the area of the placed standard cells (taps
@@ -601,30 +605,30 @@ measured by a project script.
    * - step
      - figure
    * - placed cells
-     - 1,536 um\ :sup:`2`
+     - 1,456 um\ :sup:`2`
    * - core outside the SRAMs at 50%
-     - 3,072 um\ :sup:`2`
+     - 2,912 um\ :sup:`2`
    * - core, adding the two SRAMs
-     - 6,184 um\ :sup:`2`
+     - 6,024 um\ :sup:`2`
    * - least width, two SRAMs with 2 um keep-outs and a 20 um middle channel
      - 90.5 um
    * - width, up to the 0.432 um grid of sites and M5 tracks
      - 90.72 um
-   * - core height, 6,184 / 90.5, up to two rows
-     - 68.58 um
+   * - core height, 6,024 / 90.5, up to two rows
+     - 66.96 um
    * - outline, with one row of margin at the north and south edges
-     - 90.72 x 69.12 um
-   * - utilization, 1,536 / (90.72 x 68.58 - 3,112)
-     - 49.4%
-   * - sign-off ``utilisation_pct``, (1,536 + 3,112) / (90.72 x 68.58)
-     - about 75%
+     - 90.72 x 67.50 um
+   * - utilization, 1,456 / (90.72 x 66.96 - 3,112)
+     - 49.2% (49.3% measured by the floorplan check)
+   * - sign-off ``utilisation_pct``, with the macros and the routed cells
+     - 76.9% (run mcc_slice-03)
 
 The width comes from the SRAMs, not from the area. At the aspect ratio that the
 flow starts from (1.22) the core would be 86.9 um wide, too narrow for the two
 SRAMs with their keep-outs and the middle channel, so the flow takes the least
 width and gets the height from the area. Rounding up leaves the utilization a
 little under 50%. The sign-off figure counts the macros and reads about three
-quarters (75.3% after the clock tree, in the run records). The slice is sized by
+quarters (76.9% on the routed slice, run mcc_slice-03). The slice is sized by
 the specification's figure.
 
 The SRAM pins are all on one M4 edge, so the two SRAMs stand on the side edges
@@ -749,8 +753,10 @@ The beats go on M4 and the pass-through on M6, with the rest shared between
 them. The planned 1,320 signals take 49% of the 2,677 tracks, and 1,740 take
 65%. The rest is left for the power vias down to the cells in the spine, the
 clock trunk and detours around the table. The trial route at 73.44 um still
-overflows on 5,700 to 8,200 gcell edges, and the top's routing is still being
-worked.
+overflowed, but only at the edges of the pending table's region, because the
+region held the table's registers and not their compare logic. With the
+table's logic in its region the global route fits, and 1,375 nets cross the
+densest section just west of the table, 51% of the tracks (run mcc_top-01).
 
 Die outline
 ~~~~~~~~~~~
@@ -774,12 +780,12 @@ margins, the two port-buffer strips, two slice rows and the spine.
      - 484.92 um
    * - width of stepping B, 0.9 x 484.92
      - 436.428 um
-   * - height, 2 x 1.08 + 2 x 4.32 + 2 x 69.12 + 73.44
-     - 222.48 um
+   * - height, 2 x 1.08 + 2 x 4.32 + 2 x 67.50 + 73.44
+     - 219.24 um
    * - die of stepping A
-     - 484.92 x 222.48 um, 0.108 mm\ :sup:`2`
+     - 484.92 x 219.24 um, 0.106 mm\ :sup:`2`
    * - die of stepping B
-     - 436.428 x 222.48 um, 0.097 mm\ :sup:`2`
+     - 436.428 x 219.24 um, 0.096 mm\ :sup:`2`
 
 Rounding stepping A up, and not stepping B, keeps the strip at exactly 10% of
 the width. The plan's first estimate, 544.4 x 240 um, rested on a slice of
@@ -804,8 +810,8 @@ Stepping B
 ~~~~~~~~~~
 
 In stepping B the tensor-memory block east of this one takes the east strip.
-Stepping B cuts it off, and the die becomes 436.428 x 222.48 um
-(0.097 mm\ :sup:`2`). The ``pt_in`` pins move west with the edge by the strip's
+Stepping B cuts it off, and the die becomes 436.428 x 219.24 um
+(0.096 mm\ :sup:`2`). The ``pt_in`` pins move west with the edge by the strip's
 48.492 um and keep their order and pitch. The north, south and west pins, the
 slices and their core pins stay at their absolute positions. The RTL and the
 netlist are stepping A's, no slice is rehardened, and stepping B uses stepping
