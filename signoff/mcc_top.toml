@@ -1,5 +1,8 @@
 include = "signoff/mcc_top.limits.toml"
 design = "designs/mcc_top.json"
+# The clock check audits the registers at each of the top's 4,600 ports in
+# turn, about an hour in each mode.
+patience = 4
 
 [vars]
 stepping = "a"
@@ -22,6 +25,8 @@ sdc = ["constraints/mcc_top/shift.sdc"]
 name = "mcc_slice"
 lef = "$slice_views/mcc_slice.lef"
 lib = { slow = "$slice_views/mcc_slice_slow.lib", typical = "$slice_views/mcc_slice_typical.lib", fast = "$slice_views/mcc_slice_fast.lib" }
+gds = "build/slice/orfs/results/asap7/mcc_slice/base/6_final.gds"
+report = "build/slice/signoff/report.json"
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -135,7 +140,6 @@ sources.VDD = [
   ["M9", 12.50, 168.50],
   ["M9", 12.50, 206.50],
   ["M9", 12.50, 212.50],
-  ["M9", 12.50, 218.50],
   ["M9", 62.50, 6.50],
   ["M9", 62.50, 12.50],
   ["M9", 62.50, 18.50],
@@ -150,7 +154,6 @@ sources.VDD = [
   ["M9", 62.50, 168.50],
   ["M9", 62.50, 206.50],
   ["M9", 62.50, 212.50],
-  ["M9", 62.50, 218.50],
   ["M9", 112.50, 6.50],
   ["M9", 112.50, 12.50],
   ["M9", 112.50, 18.50],
@@ -165,7 +168,6 @@ sources.VDD = [
   ["M9", 112.50, 168.50],
   ["M9", 112.50, 206.50],
   ["M9", 112.50, 212.50],
-  ["M9", 112.50, 218.50],
   ["M9", 162.50, 6.50],
   ["M9", 162.50, 12.50],
   ["M9", 162.50, 18.50],
@@ -180,7 +182,6 @@ sources.VDD = [
   ["M9", 162.50, 168.50],
   ["M9", 162.50, 206.50],
   ["M9", 162.50, 212.50],
-  ["M9", 162.50, 218.50],
   ["M9", 212.50, 6.50],
   ["M9", 212.50, 12.50],
   ["M9", 212.50, 18.50],
@@ -195,7 +196,6 @@ sources.VDD = [
   ["M9", 212.50, 168.50],
   ["M9", 212.50, 206.50],
   ["M9", 212.50, 212.50],
-  ["M9", 212.50, 218.50],
   ["M9", 262.50, 6.50],
   ["M9", 262.50, 12.50],
   ["M9", 262.50, 18.50],
@@ -210,7 +210,6 @@ sources.VDD = [
   ["M9", 262.50, 168.50],
   ["M9", 262.50, 206.50],
   ["M9", 262.50, 212.50],
-  ["M9", 262.50, 218.50],
   ["M9", 312.50, 6.50],
   ["M9", 312.50, 12.50],
   ["M9", 312.50, 18.50],
@@ -225,7 +224,6 @@ sources.VDD = [
   ["M9", 312.50, 168.50],
   ["M9", 312.50, 206.50],
   ["M9", 312.50, 212.50],
-  ["M9", 312.50, 218.50],
   ["M9", 362.50, 6.50],
   ["M9", 362.50, 12.50],
   ["M9", 362.50, 18.50],
@@ -240,7 +238,6 @@ sources.VDD = [
   ["M9", 362.50, 168.50],
   ["M9", 362.50, 206.50],
   ["M9", 362.50, 212.50],
-  ["M9", 362.50, 218.50],
   ["M9", 412.50, 6.50],
   ["M9", 412.50, 12.50],
   ["M9", 412.50, 18.50],
@@ -255,7 +252,6 @@ sources.VDD = [
   ["M9", 412.50, 168.50],
   ["M9", 412.50, 206.50],
   ["M9", 412.50, 212.50],
-  ["M9", 412.50, 218.50],
   ["M9", 462.50, 6.50],
   ["M9", 462.50, 12.50],
   ["M9", 462.50, 18.50],
@@ -270,7 +266,6 @@ sources.VDD = [
   ["M9", 462.50, 168.50],
   ["M9", 462.50, 206.50],
   ["M9", 462.50, 212.50],
-  ["M9", 462.50, 218.50],
 ]
 sources.VSS = [
   ["M9", 37.50, 31.50],

@@ -94,6 +94,9 @@ export CLOCK_SLICE_BUFFERS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 20
+# hold uncertainty at the registers behind the pass-through and L2 inputs, for
+# the repair after the tree only (cts_post.tcl)
+export PORT_HOLD_UNCERTAINTY = 18
 export SETUP_SLACK_MARGIN = 0
 
 # routing: M1-M7 for signals; M8 and M9 carry the power mesh

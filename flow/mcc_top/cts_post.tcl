@@ -10,5 +10,20 @@ read_sdc $::env(TOP_SDC)
 # The port buffers were held through the placement's own repair, so their sizes
 # for the long wires to the pins are first chosen here.
 repair_design
+
+# Input ports are timed from the register at the mean clock arrival. On the routed
+# tree, the registers behind the pass-through and L2 inputs clock up to about 25 ps
+# later against that register at the fast corner than the placement estimate
+# gives, so their clock pins carry a hold uncertainty of PORT_HOLD_UNCERTAINTY, in
+# place of the SDC's, while the flow repairs.
+set port_registers {}
+foreach pin [get_fanout -from [get_ports {pt_in* l2_*}] -endpoints_only -flat] {
+  lappend port_registers {*}[get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "name == CLK"]
+}
+set port_registers [lsort -unique $port_registers]
+set_clock_uncertainty -hold $::env(PORT_HOLD_UNCERTAINTY) $port_registers
+puts "repair: [llength $port_registers] registers behind input ports at $::env(PORT_HOLD_UNCERTAINTY) ps of hold uncertainty"
+
 repair_holding_port_buffers
+unset_clock_uncertainty -hold $port_registers
 detailed_placement

@@ -6,7 +6,18 @@ set block [ord::get_db_block]
 lassign [dict get $plan core] core_x0 core_y0 core_x1 core_y1
 
 set_dont_use $::env(DONT_USE_CELLS)
+
+# The scan stitch has already put a buffer at each chain's output. Those nets are
+# held while the ports are buffered, so that no second buffer lands behind it.
+set buffered [lmap inst [port_buffers $block scan_out*] {[[$inst findITerm Y] getNet] getName}]
+foreach net $buffered {
+  set_dont_touch [get_nets $net]
+}
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+foreach net $buffered {
+  unset_dont_touch [get_nets $net]
+}
+puts "place: [llength $buffered] scan outputs keep the stitch's buffer"
 
 # The placer's timing mode removes every buffer that is not dont_touch, so the port
 # buffers stay held through placement; place_repair.tcl frees them after its repair.
