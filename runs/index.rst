@@ -70,3 +70,53 @@ causes and fixes.
      - 1 gcell edge by 1 track after repair
      - 0
      - 90.72 x 67.50 um, 9,698 placed cells, 49.3% utilization
+   * - mcc_top-01 (congestion)
+     - e01abfc
+     - mcc_top
+     - placement and trial global route
+     - +26, then +49 (flow)
+     - 0
+     - not run
+     - 68,197 tracks, then 5
+     - not run
+     - 484.92 x 219.24 um
+   * - mcc_top-02 (clock tree)
+     - e01abfc
+     - mcc_top
+     - clock tree with repair
+     - -92 with trees below the taps only, then +15.0 (flow)
+     - 0
+     - -89, then +15.0 (flow)
+     - not run
+     - not run
+     - 811 clock buffers, 2,607 hold buffers
+   * - mcc_top-03 (route)
+     - e01abfc
+     - mcc_top
+     - GDS, sign-off timing checks
+     - +16.7 slack
+     - 0
+     - +1.2 (FF); -422 in shift before its crossing bound
+     - 15 gcell edges by 1 track, free tracks left
+     - 0 router violations
+     - 47,736 cells
+   * - mcc_top-04 (sign-off)
+     - 9c958fa
+     - mcc_top
+     - full sign-off (see the record)
+     - +23.9 slack
+     - 0
+     - +9.5 (FF)
+     - 9 gcell edges by 1 track, free tracks left
+     - 0 router violations
+     - 484.92 x 219.24 um, 49,625 cells
+   * - checks-01 (own scripts)
+     - 9c958fa
+     - both
+     - make checks on the routed levels
+     - flat +11.4 slack (SS)
+     - 0
+     - flat +3.3 (FF)
+     - n/a
+     - n/a
+     - boundary skew 36.8 ps at SS (limit 30)
