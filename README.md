@@ -19,19 +19,22 @@ mcc_slice-03); the top is routed and its full sign-off is in progress. What is o
 
 | target | limit | result | commit, run |
 |---|---|---|---|
-| clock, slice | 1.0 GHz at SS, 5% OCV, 30 ps setup and 8 ps hold uncertainty | setup +87.5 ps (SS), hold +8.7 ps (FF), both modes | 51e48a7, mcc_slice-02 |
-| clock, top | 1.0 GHz at SS | placed WNS 0 ps on stand-in slice views; not routed | d766027, mcc_top-00 |
+| clock, slice | 1.0 GHz at SS, 5% OCV, 30 ps setup and 8 ps hold uncertainty | setup +87.5 ps (SS), hold +8.7 ps (FF), both modes | 710efd6, mcc_slice-03 |
+| clock, top | 1.0 GHz at SS | setup +23.9 ps (SS), hold +9.5 ps (FF), both modes | 9c958fa, mcc_top-04 |
+| flat timing across the hierarchy | no negative slack, both modes, SS and FF | setup +11.4 ps (SS), hold +3.3 ps (FF) | 9c958fa, checks-01 |
+| clock skew at slice boundaries | port registers on both sides within 30 ps | FF 17.3 ps; SS 36.8 ps at 5 of 8 boundaries (open) | 9c958fa, checks-01 |
 | port budgets | core 400 ps, L2 550 ps, pass-through 500 ps, scan 2.5 ns | constraints pass sign-off's early checks at both levels | CI (`make ci`) |
 | L2 return beats | at least 1900 per kcycle | 2000 | baaf2c9, bench workload run |
 | lookups | at least 950 per kcycle | 1000 | baaf2c9, bench workload run |
 | beats into one slice | at least 950 per kcycle | 1000 | baaf2c9, bench workload run |
+| full scan | every flop on a chain, each chain shifts | 24 chains (8 top, 2 per slice), all shift in simulation | 9c958fa, checks-01 |
 | return latency | at most 6 cycles | 6 (5 for column 0), by RTL assertion in every bench run | d7fcae3 |
 | pass-through latency | exactly 2 cycles, also through reset | 2, checked by the bench and an RTL assertion | d7fcae3 |
-| slice utilization | 50% at RTL freeze | 49.3% (cells over core less SRAMs) | 51e48a7, mcc_slice-02 |
-| channels between slices | at most 12 um, no cells | 10.37 um, no logic cells (placed top) | d766027, `make channels` |
-| SLVT share | at most 25% at each level | 0% at both levels | 51e48a7 (slice), d766027 (top) |
-| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.24%; top not run | 51e48a7, mcc_slice-02 |
-| power | about 160 mW planned | slice 13.5 mW with its SRAMs' 2.5 mW each; top not run | 51e48a7, mcc_slice-02 |
+| slice utilization | 50% at RTL freeze | 49.3% (cells over core less SRAMs) | 710efd6, mcc_slice-03 |
+| channels between slices | at most 12 um, no cells | 10.37 um, no cells (routed top) | 9c958fa, checks-01 |
+| SLVT share | at most 25% at each level | 0% at both levels (routed) | 9c958fa, checks-01 |
+| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.24%; top 1.92% (VSS), 1.63% (VDD) | 710efd6, mcc_slice-03; 9c958fa, mcc_top-04 |
+| power | about 160 mW planned | slice 13.5 mW with its SRAMs' 2.5 mW each; top in the run record | 710efd6, mcc_slice-03 |
 | sign-off | SIGNOFF PASS at both levels, both steppings | slice SIGNOFF PASS; top not run yet; stepping B not laid out | 710efd6, mcc_slice-03 |
 
 The RTL is frozen at commit 710efd6 (see the specification, "RTL freeze");
