@@ -12,7 +12,8 @@ and eight copies of a hardened slice (`mcc_slice`) with two SRAMs each.
 ![The routed slice, with its two SRAMs at the side edges](runs/mcc_slice.png)
 
 The design is not signed off yet. The slice reaches SIGNOFF PASS (run
-mcc_slice-03); the top is routed and its full sign-off is in progress. What is open is listed below and in
+mcc_slice-03). The top is routed and 23 of its sign-off checks pass, DRC and
+LVS among them; its clock check had not finished (run mcc_top-04). What is open is listed below and in
 `signoff/pending`.
 
 ## Targets and results
@@ -35,7 +36,7 @@ mcc_slice-03); the top is routed and its full sign-off is in progress. What is o
 | SLVT share | at most 25% at each level | 0% at both levels (routed) | 9c958fa, checks-01 |
 | static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.24%; top 1.92% (VSS), 1.63% (VDD) | 710efd6, mcc_slice-03; 9c958fa, mcc_top-04 |
 | power | about 160 mW planned | slice 13.5 mW with its SRAMs' 2.5 mW each; top in the run record | 710efd6, mcc_slice-03 |
-| sign-off | SIGNOFF PASS at both levels, both steppings | slice SIGNOFF PASS; top not run yet; stepping B not laid out | 710efd6, mcc_slice-03 |
+| sign-off | SIGNOFF PASS at both levels, both steppings | slice SIGNOFF PASS; top 23 checks passed, clocks, levels and record not finished; stepping B not laid out | 710efd6, mcc_slice-03; 9c958fa, mcc_top-04 |
 
 The RTL is frozen at commit 710efd6 (see the specification, "RTL freeze");
 later RTL changes name the report, review or failing test behind them.
@@ -84,6 +85,14 @@ which tool runs each step.
 
 ## Open items
 
-- The top's clock tree, routing, GDS and sign-off, and its congestion around
-  the pending table.
+- The top's clock check, levels and record, which had not finished in the
+  last sign-off run; `runs/signoff.csv` has no row for the top yet.
+- The clock skew between the top's and the slices' port registers is 31 to
+  37 ps at SS at five of eight boundaries, against 30 ps (`clock_report` in
+  `signoff/pending`).
+- `make signoff` has not yet been run end to end from a clean checkout; its
+  parts were run one by one.
+- Mutant survivor: `rtl/mcc_rotator.sv` line 93 (`reads_done_q`) changes only
+  fill bytes whose mask bit is clear, which the interface leaves undefined, so
+  no test at the ports can see it.
 - Stepping B's layout and the comparison of its kept pins.
