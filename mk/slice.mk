@@ -116,11 +116,15 @@ slice-picture:
 	openroad -no_init -exit flow/common/picture.tcl > $(SLICE_BUILD)/picture.log 2>&1
 	@echo "picture: $(SLICE_BUILD)/mcc_slice.png"
 
-# clock tree, routing and the final layout, each stage from the one before;
-# a DEF of every stage for sign-off and the pictures
+# clock tree, routing and the final layout, each stage from the one before
+# and redone in full, since the flow's make file does not follow our hook
+# scripts; a DEF of every stage for sign-off and the pictures
+SLICE_LATER = rm -f $(addprefix $(SLICE_RESULTS)/,$(1)) $(addprefix $(SLICE_LOGS)/,$(1))
+
 .PHONY: slice-cts
 slice-cts:
 	test -f $(SLICE_RESULTS)/3_place.odb || $(MAKE) --no-print-directory slice-place
+	$(call SLICE_LATER,4_* 5_* 6_*)
 	$(SLICE_PNR) cts
 	$(SLICE_PNR) -j $(PNR_THREADS) all_defs
 

@@ -105,10 +105,11 @@ export CTS_ARGS = -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
 	-max_skew 20 -max_sink_slew 50 -apply_ndr half
 export LAYER_PARASITICS_FILE = $(SLICE_FLOW)/rc.tcl
 
-# The SRAM clock pins join the tree this many buffers above the nearest
-# flip-flop leaf, so that the SRAMs are clocked one buffer delay ahead of
-# their registers (see cts_post.tcl).
+# The SRAM clock pins join the tree by a buffer of their own at the level this
+# many buffers above the nearest flip-flop leaf, so that the SRAMs are clocked
+# one buffer delay ahead of their registers (see cts_post.tcl).
 export SRAM_CLOCK_LEAD_LEVELS = 1
+export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 
 # repair after the tree
 # Repair runs in POST_CTS_TCL, once the SDC has been read again with the tree

@@ -4,10 +4,11 @@
 # SRAM clock pins
 # Each SRAM clock pin finds the nearest leaf net that drives flip-flops alone
 # and comes from the SRAM's own clock net through buffers, so that it never
-# lands behind a clock gate. It then joins the branch SRAM_CLOCK_LEAD_LEVELS
-# buffers above that leaf. The SRAM is clocked about one buffer delay ahead of
-# its write registers, which covers most of its 50 ps input hold, and its read
-# data (218 ps after the clock) has time to spare.
+# lands behind a clock gate. A buffer of its own, driven from one level above
+# the branch SRAM_CLOCK_LEAD_LEVELS buffers above that leaf, clocks it at about
+# that branch's time without loading it. The SRAM is clocked about one buffer
+# delay ahead of its write registers, which covers most of its 50 ps input
+# hold, and its read data (218 ps after the clock) has time to spare.
 set block [ord::get_db_block]
 
 proc clock_leaf_root {net} {
@@ -101,15 +102,38 @@ foreach pin $::sram_clock_pins {
     if {$best eq ""} {
         utl::error FLW 953 "clock tree: no flip-flop leaf of $root_name for [[$iterm getInst] getName]"
     }
-    for {set level 0} {$level < $::env(SRAM_CLOCK_LEAD_LEVELS)} {incr level} {
+    # One level more, then a buffer of its own: the SRAM pin and its wire
+    # would otherwise load the branch above the flops' leaf, and every
+    # register under that branch would clock late (by 35 ps at the slow
+    # corner, on the slice's valid flags at its ports).
+    for {set level 0} {$level <= $::env(SRAM_CLOCK_LEAD_LEVELS)} {incr level} {
         set parent [clock_parent $best]
-        if {$parent eq ""} break
+        if {$parent eq ""} {
+            utl::error FLW 954 "clock tree: no branch $::env(SRAM_CLOCK_LEAD_LEVELS) levels above [$best getName]"
+        }
         set best $parent
     }
-    $iterm connect $best
-    utl::info FLW 952 [format "clock tree: %s joins %s, %.1f um from its driver" \
-        [[$iterm getInst] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+    set sram [$iterm getInst]
+    set name [string map {. _} [$sram getName]]_clock
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)] ${name}_buffer]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach buffer_pin [$buffer getITerms] {
+        set mterm [$buffer_pin getMTerm]
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        if {[$mterm getIoType] eq "INPUT"} {
+            $buffer_pin connect $best
+        } else {
+            $buffer_pin connect $net
+        }
+    }
+    $iterm connect $net
+    utl::info FLW 952 [format "clock tree: %s joins %s by %s, %.1f um from the leaf's driver" \
+        [$sram getName] [$best getName] $::env(SRAM_CLOCK_BUFFER) [ord::dbu_to_microns $best_distance]]
 }
+global_connect
 
 # constraints with the tree built
 estimate_parasitics -placement

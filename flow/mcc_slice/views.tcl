@@ -30,6 +30,43 @@ set design [[ord::get_db_block] getName]
 write_timing_model -library_name ${design}_$::env(VIEW_CORNER) \
     $::env(VIEW_OUT)/${design}_$::env(VIEW_CORNER).lib
 
+# Clock insertion delay at the port registers: those behind every data input
+# and ahead of every output, from the clock pin at this corner. The top's tree
+# balances the slice clock pin against it (flow/mcc_top/clock_balance.tcl).
+set port_ends {}
+foreach port [all_inputs] {
+    if {[regexp {^(clk|scan_en|scan_in.*)$} [get_full_name $port]]} continue
+    lappend port_ends {*}[get_fanout -from $port -endpoints_only -flat]
+}
+foreach port [all_outputs] {
+    if {[regexp {^scan_out.*$} [get_full_name $port]]} continue
+    lappend port_ends {*}[get_fanin -to $port -startpoints_only -flat]
+}
+set port_registers [dict create]
+foreach pin $port_ends {
+    set inst [get_cells -quiet -of_objects $pin]
+    if {$inst eq ""} continue
+    set clock_pin [lindex [get_pins -quiet -of_objects $inst -filter "is_register_clock"] 0]
+    if {$clock_pin eq ""} continue
+    set early [get_property $clock_pin arrival_min_rise]
+    set late [get_property $clock_pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+        error "views: no clock arrival at [get_full_name $clock_pin]"
+    }
+    dict set port_registers [get_full_name $inst] [expr {($early + $late) / 2.0}]
+}
+set insertions [dict values $port_registers]
+if {[llength $insertions] == 0} {
+    error "views: no port registers"
+}
+set port_clock [open $::env(VIEW_OUT)/[[ord::get_db_block] getName]_$::env(VIEW_CORNER).port_clock w]
+puts $port_clock "# written by flow/mcc_slice/views.tcl from the routed slice at the $::env(VIEW_CORNER) corner"
+puts $port_clock "# port registers, mean, least and greatest clock insertion delay from the clock pin (ps)"
+puts $port_clock [format "%d %.1f %.1f %.1f" [llength $insertions] \
+    [expr {[tcl::mathop::+ {*}$insertions] / [llength $insertions]}] \
+    [tcl::mathfunc::min {*}$insertions] [tcl::mathfunc::max {*}$insertions]]
+close $port_clock
+
 # the abstract does not depend on the corner
 if {$::env(VIEW_CORNER) eq "typical"} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_OUT)/$design.lef
