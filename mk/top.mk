@@ -15,6 +15,7 @@ TOP_SLICE_VIEWS ?= build/slice/abstract
 TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/mcc_slice.lef
 TOP_SLICE_LIB_SLOW ?= $(TOP_SLICE_VIEWS)/mcc_slice_slow.lib
 TOP_SLICE_LIB_FAST ?= $(TOP_SLICE_VIEWS)/mcc_slice_fast.lib
+TOP_SLICE_PORT_CLOCK_SLOW ?= $(TOP_SLICE_VIEWS)/mcc_slice_slow.port_clock
 TOP_SLICE_GDS ?= $(TOP_SLICE_VIEWS)/mcc_slice.gds
 
 TOP_ASAP7 := $(FLOW_HOME)/platforms/asap7
@@ -55,6 +56,7 @@ TOP_PNR = $(PNR_FLOW) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) STEPPING
 	TOP_BUILD_DIR=$(TOP_REAL) SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP_NETLIST) \
 	SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) SLICE_LIB_SLOW=$(abspath $(TOP_SLICE_LIB_SLOW)) \
 	SLICE_LIB_FAST=$(abspath $(TOP_SLICE_LIB_FAST)) SLICE_GDS=$(abspath $(TOP_SLICE_GDS)) \
+	SLICE_PORT_CLOCK_SLOW=$(abspath $(TOP_SLICE_PORT_CLOCK_SLOW)) \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: top-start

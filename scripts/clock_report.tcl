@@ -4,6 +4,13 @@ source [file join [file dirname [info script]] flat_design.tcl]
 
 set limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : 30.0}]
 
+# CLOCK_REPORT_PAIRS names a file that gets every register pair (block,
+# launch, capture, their insertion delays in ps), for diagnosis.
+set pairs_out ""
+if {[info exists ::env(CLOCK_REPORT_PAIRS)] && $::env(CLOCK_REPORT_PAIRS) ne ""} {
+    set pairs_out [open $::env(CLOCK_REPORT_PAIRS) w]
+}
+
 # Latency of a register, midway between the early and late rising arrival at
 # its clock pin; empty for a port.
 set latencies [dict create]
@@ -66,6 +73,9 @@ foreach block $flat_blocks {
             }
         }
         set skew [expr {$capture_latency - $launch_latency}]
+        if {$pairs_out ne ""} {
+            puts $pairs_out [format "%s %s %s %.1f %.1f" $block $launch $capture $launch_latency $capture_latency]
+        }
         if {$worst eq "" || abs($skew) > abs([lindex $worst 0])} {
             set worst [list $skew $launch $capture]
         }
@@ -84,6 +94,9 @@ foreach block $flat_blocks {
         $flat_label $verdict $block $skew $limit $pairs $launch $capture $ports]
 }
 
+if {$pairs_out ne ""} {
+    close $pairs_out
+}
 if {$failed} {
     puts "$flat_label: FAIL, $failed of [llength $flat_blocks] boundaries"
     exit 1

@@ -23,6 +23,8 @@ export FLOW_SCAN_FREE = 1
 export SLICE_LEF ?= $(PROJECT_DIR)/build/slice/abstract/mcc_slice.lef
 export SLICE_LIB_SLOW ?= $(PROJECT_DIR)/build/slice/abstract/mcc_slice_slow.lib
 export SLICE_LIB_FAST ?= $(PROJECT_DIR)/build/slice/abstract/mcc_slice_fast.lib
+# insertion delay of the slice's port registers at the slow corner
+export SLICE_PORT_CLOCK_SLOW ?= $(PROJECT_DIR)/build/slice/abstract/mcc_slice_slow.port_clock
 export SLICE_GDS ?= $(PROJECT_DIR)/build/slice/abstract/mcc_slice.gds
 export ADDITIONAL_LEFS = $(SLICE_LEF)
 export ADDITIONAL_GDS = $(SLICE_GDS)
@@ -84,8 +86,9 @@ export CTS_ARGS = -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
 	-max_skew 20 -max_sink_slew 50 -apply_ndr half
 
 # After the tree each slice clock pin gets a buffer, of the size in this list that
-# comes nearest, that leaves the slice's registers level with the top's at the
-# slow corner (clock_balance.tcl).
+# comes nearest, or none where none comes nearer, that leaves the slice's port
+# registers level with the top's registers on its boundary at the slow corner
+# (clock_balance.tcl).
 export CLOCK_BALANCE_SCENE = slow
 export CLOCK_SLICE_TOLERANCE = 5
 export CLOCK_SLICE_BUFFERS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L
@@ -97,7 +100,10 @@ export HOLD_SLACK_MARGIN = 20
 # hold uncertainty at the registers behind the pass-through and L2 inputs, for
 # the repair after the tree only (cts_post.tcl)
 export PORT_HOLD_UNCERTAINTY = 18
-export SETUP_SLACK_MARGIN = 0
+# Routing took about 17 ps from the merge loop's paths into the pending
+# entries' clock gates against the placement estimate (-5.8 ps after routing
+# at SS with no margin), so setup is repaired with this much to spare.
+export SETUP_SLACK_MARGIN = 20
 
 # routing: M1-M7 for signals; M8 and M9 carry the power mesh
 # The repair at global route buffers every net into or over a slice against
