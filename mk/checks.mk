@@ -60,6 +60,18 @@ slvt-bad:
 	@! python3 scripts/check_slvt.py tests/cases/slvt_over_limit.def --top mcc_slice > $(CHECKS_BUILD)/slvt_bad.log 2>&1
 	$(call CHECK_BAD,SLVT,$(CHECKS_BUILD)/slvt_bad.log,FAIL. 40.0% of cells are SLVT,the layout with two SLVT cells in five)
 
+# slice utilization as the architecture defines it: cell area over the core
+# less the SRAMs, after global placement with scan flops
+.PHONY: utilization utilization-bad
+utilization:
+	$(call SLICE_CHECK,$(SLICE_RESULTS)/3_3_place_gp.odb.def,$(SLICE_VARS),utilization)
+
+utilization-bad:
+	@mkdir -p $(CHECKS_BUILD)
+	@! $(call SLICE_CHECK,tests/cases/slice_overfull.def,tests/cases/slice_bad_orientation.vars.tcl,utilization) \
+		> $(CHECKS_BUILD)/utilization_bad.log 2>&1
+	$(call CHECK_BAD,utilization,$(CHECKS_BUILD)/utilization_bad.log,FAIL: utilization 75.0%,the row three quarters full)
+
 # channels between the slices
 .PHONY: channels channels-bad
 channels:
@@ -119,8 +131,8 @@ clock-report-bad:
 
 # Every check runs, and each verdict is printed. A failing check whose key
 # stands in signoff/pending is open; a passing one must not stand there.
-CHECKS := scan_shift_sim:scan-sim check_slvt:slvt check_channels:channels \
-	clock_report:clock-report flat_timing:flat-timing xprop:xprop
+CHECKS := scan_shift_sim:scan-sim check_slvt:slvt utilization:utilization \
+	check_channels:channels clock_report:clock-report flat_timing:flat-timing xprop:xprop
 CHECKS_PENDING := signoff/pending
 
 .PHONY: checks checks-bad
@@ -145,4 +157,4 @@ checks:
 	echo "$$passed passed, $$failed failed, $$open open"; \
 	[ $$failed -eq 0 ]
 
-checks-bad: scan-sim-bad slvt-bad channels-bad flat-timing-bad clock-report-bad
+checks-bad: scan-sim-bad slvt-bad utilization-bad channels-bad flat-timing-bad clock-report-bad
