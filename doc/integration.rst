@@ -158,8 +158,12 @@ port. The neighbour's logic must fit the rest of the 1 ns cycle.
 Hand-off views
 --------------
 
-``make handoff`` builds the views below for both steppings from the signed-off
-layouts.
+``make handoff`` builds the views below from the routed layout of one stepping
+(``TOP_STEPPING``, ``a`` unless set) into ``build/handoff/STEPPING``. Stepping
+B's come the same way once it is laid out; until then only stepping A's exist.
+Each timing view is written in a session with only its corner loaded, and from
+the SDC without its port driver, which would otherwise be counted into every
+arc.
 
 .. list-table::
    :header-rows: 1
@@ -179,7 +183,10 @@ layouts.
    * - SDC
      - one constraint set for each mode, ``func`` and ``shift``
    * - pin order
-     - edge, order, layer and position of each top-level pin
+     - edge, order, layer and position of each top-level pin (CSV)
+   * - slice views
+     - the slice's LEF, timing views at SS, TT and FF, netlist, SPEF and GDS,
+       and the mean insertion delay of its port registers at each corner
 
 The SRAM model is typical only. Timing through the SRAMs in the SS and FF views,
 and the SRAM share of the power figure, are therefore estimates.

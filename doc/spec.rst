@@ -540,14 +540,19 @@ ordinary input of its clock.
 The clock enters on the west edge at the spine's height. A trunk of three
 repeaters runs east along the spine to the middle of the columns and splits in
 a two-level H into one tap for each column, and the tree builder grows the
-trees of the top's registers below the taps. Each slice's clock pin gets a
-delay buffer that brings it to the top's mean register arrival less the
-slice's own insertion delay from its timing view (554 - 185 = 368 ps at SS),
-so that port registers on both sides of the boundary agree within 30 ps (run
-mcc_top-02). Inside a slice the SRAM clock pins hang on the same
-tree as the flops, one buffer above the nearest leaf that drives flops alone.
-The SRAMs are then clocked one buffer delay ahead of the registers that feed
-them, which their data inputs need for hold (the run records).
+trees of the top's registers below the taps. Each slice's clock pin is brought
+to the mean arrival at the top's registers on its boundary (those that launch
+into its inputs or capture from its outputs) less the mean insertion delay of
+the slice's own port registers, which the slice's views record for each corner
+(171 ps at SS). A delay buffer in front of the pin does this where one comes
+nearer than none; two slices take one (run mcc_top-05). Port registers on both
+sides of every boundary then agree within 16.4 ps at SS and 10.1 ps at FF,
+against 30 ps. Inside a slice the SRAM clock pins hang on the same tree as the
+flops: each SRAM has a clock buffer of its own, driven from two levels above
+the nearest leaf that drives flops alone. The SRAMs are then clocked about one
+buffer delay ahead of the registers that feed them, which their data inputs
+need for hold, and their pins do not load the branch of any flop (run
+mcc_slice-04).
 
 Registers that load under an enable, such as queue slots, port and return
 registers, pending entries and tap records, are gated through

@@ -129,6 +129,20 @@ clock-report-bad:
 	@! $(call FLAT_RUN,scripts/clock_report.tcl,func,tests/cases/clock_report_slow_block.sdc,SS,slow,$(CHECKS_BUILD)/clock/bad.log)
 	$(call CHECK_BAD,clock report,$(CHECKS_BUILD)/clock/bad.log,FAIL u_slice_3 worst skew,the slowed clock tree of slice 3)
 
+# Worst setup slack at SS of the paths that the design review names, placed
+# and routed; a report for the review table, not a check
+.PHONY: review-paths
+review-paths: PNR_THREADS = 2
+review-paths:
+	@mkdir -p $(CHECKS_BUILD)/review
+	REVIEW_ODB=$(TOP_RESULTS)/3_place.odb REVIEW_CORNER=slow REVIEW_SDC=constraints/mcc_top/func.sdc \
+	REVIEW_LIBS="$(call CHECK_LIBS,SS) $(abspath $(TOP_SLICE_LIB_SLOW))" \
+	$(call PNR_SCRIPT,scripts/review_paths.tcl) > $(CHECKS_BUILD)/review/placed.log 2>&1 \
+		|| { tail -5 $(CHECKS_BUILD)/review/placed.log; exit 1; }
+	$(call FLAT_RUN,scripts/review_paths.tcl,func,constraints/mcc_top/func.sdc,SS,slow,$(CHECKS_BUILD)/review/routed.log) \
+		|| { tail -5 $(CHECKS_BUILD)/review/routed.log; exit 1; }
+	@grep -h "^review paths" $(CHECKS_BUILD)/review/placed.log $(CHECKS_BUILD)/review/routed.log
+
 # Every check runs, and each verdict is printed. A failing check whose key
 # stands in signoff/pending is open; a passing one must not stand there.
 CHECKS := scan_shift_sim:scan-sim check_slvt:slvt utilization:utilization \

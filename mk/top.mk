@@ -139,3 +139,40 @@ top-signoff-timing:
 top-signoff:
 	signoff run $(TOP_TOML) -D stepping=$(TOP_STEPPING) -D slice_views=$(TOP_SLICE_VIEWS) \
 		--out $(TOP_BUILD)/signoff -j 8
+
+# Hand-off views of the routed top for the stepping built: timing views at the
+# three corners (each written in a session with one corner), LEF abstract,
+# netlist, SPEF, merged GDS, constraints, pin order, and the slice's views.
+TOP_CORNERS := slow:SS typical:TT fast:FF
+HANDOFF := build/handoff/$(TOP_STEPPING)
+# $(call TOP_CORNER_LIBS,SS|TT|FF)
+TOP_CORNER_LIBS = $(foreach vt,$(TOP_VT),\
+	$(TOP_ASAP7)/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(TOP_ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+	$(TOP_ASAP7)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(TOP_ASAP7)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(TOP_ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+
+.PHONY: handoff
+handoff:
+	test -f $(TOP_RESULTS)/6_final.gds || (echo "handoff: no routed top for stepping $(TOP_STEPPING), run make top-gds"; exit 1)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/slice
+	for corner in $(TOP_CORNERS); do \
+		name=$${corner%%:*}; \
+		VIEW_CORNER=$$name VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
+		VIEW_SDC=$(TOP_SDC) VIEW_OUT=$(abspath $(HANDOFF)) \
+		VIEW_LIBS="$(call TOP_CORNER_LIBS,$${corner##*:}) $(abspath $(TOP_SLICE_VIEWS))/mcc_slice_$$name.lib" \
+		$(call PNR_SCRIPT,flow/mcc_top/views.tcl) > $(HANDOFF)/$$name.log 2>&1 \
+			|| { tail -20 $(HANDOFF)/$$name.log; exit 1; }; \
+		test -s $(HANDOFF)/mcc_top_$$name.lib || { echo "handoff: no $$name view"; exit 1; }; \
+	done
+	rm -f $(HANDOFF)/views_*.sdc
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/mcc_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/mcc_top.spef
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/mcc_top.gds
+	cp constraints/mcc_top/func.sdc constraints/mcc_top/shift.sdc $(HANDOFF)/
+	python3 scripts/pin_order.py $(TOP_RESULTS)/6_final.def $(HANDOFF)/mcc_top_pins.csv
+	cp $(TOP_SLICE_VIEWS)/mcc_slice.lef $(TOP_SLICE_VIEWS)/mcc_slice_*.lib $(TOP_SLICE_VIEWS)/mcc_slice_*.port_clock \
+		$(TOP_SLICE_VIEWS)/mcc_slice.v $(TOP_SLICE_VIEWS)/mcc_slice.spef $(TOP_SLICE_VIEWS)/mcc_slice.gds $(HANDOFF)/slice/
+	ls $(HANDOFF) $(HANDOFF)/slice
