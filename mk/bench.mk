@@ -68,6 +68,18 @@ bench-four-state:
 	@test -n "$(BENCH_TB)" || (echo "bench-four-state: $(BENCH_DESIGN) has no bench"; exit 1)
 	$(call BENCH_RUNS,$(call FOUR_STATE_BENCH,$(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB),$$plusargs +period_ns=$(BENCH_PERIOD),$$log))
 
+# The same run on RTL whose fill-valid register keeps its unknown start value
+# through reset must fail.
+XPROP_BAD := $(BENCH_BUILD)/xprop_bad
+.PHONY: xprop-bad
+xprop-bad:
+	@mkdir -p $(XPROP_BAD)
+	sed 's/fill_valid_q <= 1.b0;/fill_valid_q <= fill_valid_q;/' rtl/mcc_fill_port.sv > $(XPROP_BAD)/mcc_fill_port.sv
+	@! cmp -s rtl/mcc_fill_port.sv $(XPROP_BAD)/mcc_fill_port.sv || (echo "xprop-bad: the patch changed nothing"; exit 1)
+	@$(call FOUR_STATE_BENCH,$(filter-out rtl/mcc_fill_port.sv,$(BENCH_RTL)) $(XPROP_BAD)/mcc_fill_port.sv $(BENCH_MODELS) $(BENCH_TB),+test=xprop +seed=1 +period_ns=$(BENCH_PERIOD),$(XPROP_BAD)/xprop.log) || true
+	@if ( $(call BENCH_JUDGE,$(XPROP_BAD)/xprop.log) ); then echo "xprop-bad: the run passed"; exit 1; fi
+	$(call CHECK_BAD,xprop,$(XPROP_BAD)/xprop.log,BENCH FAIL.*fill x,the fill-valid register without reset)
+
 # A short four-state run in which no control output is unknown after reset
 .PHONY: xprop
 xprop:

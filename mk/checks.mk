@@ -171,4 +171,4 @@ checks:
 	echo "$$passed passed, $$failed failed, $$open open"; \
 	[ $$failed -eq 0 ]
 
-checks-bad: scan-sim-bad slvt-bad utilization-bad channels-bad flat-timing-bad clock-report-bad
+checks-bad: scan-sim-bad slvt-bad utilization-bad channels-bad flat-timing-bad clock-report-bad xprop-bad
