@@ -120,3 +120,13 @@ causes and fixes.
      - n/a
      - n/a
      - boundary skew 36.8 ps at SS (limit 30)
+   * - mcc_slice-04 (SRAM clock)
+     - 995ad5f
+     - mcc_slice
+     - full sign-off, SIGNOFF PASS
+     - +86.4 slack
+     - 0
+     - +7.2 (FF)
+     - none reported by the router
+     - 0 router violations, DRC 0
+     - 90.72 x 67.50 um, 9,520 cells
