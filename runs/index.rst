@@ -127,6 +127,6 @@ causes and fixes.
      - +86.4 slack
      - 0
      - +7.2 (FF)
-     - none reported by the router
+     - 1 gcell edge by 1 track; 1.1% of the die above 100% (tightest 108%)
      - 0 router violations, DRC 0
      - 90.72 x 67.50 um, 9,520 cells

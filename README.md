@@ -57,9 +57,17 @@ Other targets:
   not part of CI).
 - `make slice-place`, `slice-gds`, `slice-views`, `slice-signoff`: the slice
   through placement, to GDS, its hand-off views and its sign-off.
-- `make top-place`: the top through placement.
+- `make top-place`, `top-cts`, `top-route`, `top-gds`, `top-signoff`: the top
+  through each stage from the one saved before it, and its sign-off
+  (`TOP_STEPPING=a|b` picks the stepping; only A is laid out so far).
+- `make handoff`: the hand-off views of the routed top and its slices in
+  `build/handoff/STEPPING` (see the integration notes, "Hand-off views").
 - `make checks`: the project's own sign-off scripts (scan shift simulation,
-  SLVT share, channel widths, boundary clock skew, flat timing).
+  SLVT share, slice utilization, channel widths, boundary clock skew, flat
+  timing, four-state reset); `make checks-bad` shows each failing on a bad
+  input.
+- `make review-paths`: worst setup slack of the merge loop and the return
+  path's stages, placed and routed, for the review table.
 - `make signoff`: every level from a clean checkout to GDS, then sign-off and
   the scripts above.
 
