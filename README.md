@@ -9,7 +9,12 @@ flop stages. It is built in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C): a top
 level (`mcc_top`) with a 16-entry pending table, two L2 ports and the crossbar,
 and eight copies of a hardened slice (`mcc_slice`) with two SRAMs each.
 
+![The routed top: eight slices in two rows, the spine between them, the west strip with the L2 ports, and stepping A's empty east strip](runs/mcc_top.png)
+
 ![The routed slice, with its two SRAMs at the side edges](runs/mcc_slice.png)
+
+Both pictures are of the layouts of runs mcc_top-05 and mcc_slice-04 (`make
+top-picture`, `make slice-picture`).
 
 The design is not signed off yet. The slice reaches SIGNOFF PASS (run
 mcc_slice-03). The top is routed and 23 of its sign-off checks pass, DRC and
