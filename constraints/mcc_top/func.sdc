@@ -52,9 +52,11 @@ set_output_delay {*}$outside -min 0 [get_ports {pt_out[*]}]
 set_input_delay {*}$outside -max 550 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
-# time base reset, synchronous to ref_clk
-set_input_delay -clock ref_clk -max 10000 [get_ports ref_rst_n]
-set_input_delay -clock ref_clk -min 0 [get_ports ref_rst_n]
+# time base reset, synchronous to ref_clk, timed like the other ports from the
+# mean clock arrival at its registers
+set ref_outside [at_mean_arrival ref_clk]
+set_input_delay {*}$ref_outside -max 10000 [get_ports ref_rst_n]
+set_input_delay {*}$ref_outside -min 0 [get_ports ref_rst_n]
 
 # Scan ports carry nothing in this mode, and the specification gives them no budget
 # here. A tenth of the period is left outside, so that the chains of the far slices,
@@ -67,7 +69,6 @@ for {set chain 0} {$chain < 24} {incr chain} {
   lappend clk_scan_in "scan_in\[$chain\]"
   lappend clk_scan_out "scan_out\[$chain\]"
 }
-set ref_outside [at_mean_arrival ref_clk]
 set_input_delay {*}$outside -max 100 [get_ports $clk_scan_in]
 set_input_delay {*}$outside -min 0 [get_ports $clk_scan_in]
 set_output_delay {*}$outside -max 100 [get_ports $clk_scan_out]

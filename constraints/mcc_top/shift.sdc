@@ -61,8 +61,8 @@ set_input_delay {*}$outside -min 0 [get_ports {pt_in[*]}]
 set_output_delay {*}$outside -max 500 [get_ports {pt_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {pt_out[*]}]
 
-set_input_delay -clock ref_clk -max 5000 [get_ports ref_rst_n]
-set_input_delay -clock ref_clk -min 0 [get_ports ref_rst_n]
+set_input_delay {*}$ref_outside -max 5000 [get_ports ref_rst_n]
+set_input_delay {*}$ref_outside -min 0 [get_ports ref_rst_n]
 
 # The time base's toggle and running flag cross into clk through two-flop
 # synchronizers, whose first stages take their scan inputs in this mode. The
