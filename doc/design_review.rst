@@ -212,3 +212,64 @@ A bench run named below is one of the runs of the top-level testbench, and
        tracking the toggle through ``rst_n``.
      - the bench's ``config`` run (defaults after a ``rst_n`` that ends at
        several phases of ``ref_clk``, with the toggle at either value)
+
+Answers from the runs
+---------------------
+
+The rows whose "covered by" names a run are answered here, each with the run
+that gave the figure (records in ``runs/``). The top's figures are those of
+its signed-off layout (run mcc_top-05, commit a8626fd).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - case
+     - result
+     - run
+   * - 9
+     - The return path meets timing with room at every stage. Worst setup
+       slack at SS, placed (placement parasitics, ideal clocks) and routed
+       (flat, extracted): port register to return register +191.5 /
+       +196.7 ps; return register to the spine register and column 0's taps
+       +410.4 / +352.5 ps; spine register to the taps +188.2 / +99.4 ps (a
+       tap's clock gate enable); taps to the slice input registers, routed
+       only, +398.5 ps. The six-cycle bound holds by assertion in every bench
+       run.
+     - ``make review-paths`` on run mcc_top-05
+   * - merge loop (specification, "Merge loop")
+     - Worst setup slack at SS of the paths into the pending entries: +48.9 ps
+       placed and +12.4 ps routed (flat), ``u_pending.slice_open_q[4]`` to the
+       clock gate enable of entry 12's payload. The loop's worst paths end at
+       the entries' clock gate enables, which the clock reaches ahead of the
+       flops, so they have less of the cycle; routing took about 17 ps from
+       them in an earlier layout, which set the top's setup margin of 20 ps
+       in the repair after the tree. Flat timing's worst path of the whole
+       block, +9.2 ps, is the loop's branch into ``u_lookup_arb.after_last_q``.
+       The design uses no SLVT cell (0% at both levels).
+     - ``make review-paths``, ``make checks`` on run mcc_top-05
+   * - 11
+     - The spine's densest section outside the table (x = 198 um) is crossed
+       by 1,375 nets, 51% of its 1,530 M4 and 1,147 M6 tracks (run
+       mcc_top-01, whose record has the congestion map before and after the
+       table's region). The final top's global route ends with 11 gcell edges
+       one track over the adjusted capacity (4 on M2, 5 on M4, 2 on M6), 0.1%
+       of the die above 100% of what detailed routing can fill (tightest 111%,
+       in the table), and detailed routing with no violation.
+     - mcc_top-01 (tracks, map), mcc_top-05 (final route)
+   * - 12
+     - Static IR drop, fed at points along the M9 straps under each pad: slice
+       0.28% (share 0.5%), top 1.62% on VDD and 1.92% on VSS (share 2.5%).
+       Power at TT, sign-off's figure: slice 13.50 mW (10.67 mW of it the
+       SRAMs' views and the limits' 2.5 mW each); the whole block 129.9 mW,
+       108.0 mW of it the eight slices, under the plan's 160 mW.
+     - mcc_slice-04, mcc_top-05 (sign-off's ir and power checks)
+   * - 13
+     - Utilization as the specification defines it is 49.3% on the slice
+       (8,917 cells, 1,460 um2 after global placement with scan); sign-off's
+       figure, which counts the SRAMs, reads 76.6%.
+     - ``make checks`` (utilization), mcc_slice-04
+   * - 14
+     - Open: stepping B is a setting of the floorplan scripts but not laid
+       out, and the strip and kept-pin comparison script does not exist yet.
+     - none yet

@@ -130,3 +130,23 @@ causes and fixes.
      - 1 gcell edge by 1 track; 1.1% of the die above 100% (tightest 108%)
      - 0 router violations, DRC 0
      - 90.72 x 67.50 um, 9,520 cells
+   * - mcc_top-05 (boundary clock)
+     - a8626fd
+     - mcc_top
+     - full sign-off, SIGNOFF PASS
+     - +17.4 slack
+     - 0
+     - +10.9 (FF)
+     - 11 gcell edges by 1 track; 0.1% of the die above 100%
+     - 0 router violations, DRC 0
+     - 484.92 x 219.24 um, 49,698 cells
+   * - checks-02 (own scripts)
+     - a8626fd
+     - both
+     - make checks on the routed levels of mcc_slice-04 and mcc_top-05
+     - flat +9.2 slack (SS)
+     - 0
+     - flat +9.3 (FF)
+     - n/a
+     - n/a
+     - boundary skew at most 14.9 ps at SS, 8.6 ps at FF (limit 30)

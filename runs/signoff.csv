@@ -14,3 +14,19 @@ mcc_slice,setup_slack_ns,0.086386
 mcc_slice,synth_cells,7226
 mcc_slice,timed_endpoints,11658
 mcc_slice,wire_length_um,77262.1
+mcc_top,bench_l2_beats_per_kcycle,2000
+mcc_top,bench_lookups_per_kcycle,1000
+mcc_top,bench_slice_beats_per_kcycle,1000
+mcc_top,cell_area_um2,6769.6
+mcc_top,core_area_um2,94270.9
+mcc_top,die_area_um2,106314
+mcc_top,excepted_endpoints,8
+mcc_top,exceptions,6
+mcc_top,hold_slack_ns,0.010891
+mcc_top,max_delays_ns,11
+mcc_top,period_ns,1
+mcc_top,power_mw,129.939
+mcc_top,setup_slack_ns,0.017394
+mcc_top,synth_cells,26199
+mcc_top,timed_endpoints,44990
+mcc_top,wire_length_um,746491
