@@ -546,7 +546,7 @@ into its inputs or capture from its outputs) less the mean insertion delay of
 the slice's own port registers, which the slice's views record for each corner
 (171 ps at SS). A delay buffer in front of the pin does this where one comes
 nearer than none; two slices take one (run mcc_top-05). Port registers on both
-sides of every boundary then agree within 16.4 ps at SS and 10.1 ps at FF,
+sides of every boundary then agree within 14.9 ps at SS and 8.6 ps at FF,
 against 30 ps. Inside a slice the SRAM clock pins hang on the same tree as the
 flops: each SRAM has a clock buffer of its own, driven from two levels above
 the nearest leaf that drives flops alone. The SRAMs are then clocked about one

@@ -16,32 +16,33 @@ and eight copies of a hardened slice (`mcc_slice`) with two SRAMs each.
 Both pictures are of the layouts of runs mcc_top-05 and mcc_slice-04 (`make
 top-picture`, `make slice-picture`).
 
-The design is not signed off yet. The slice reaches SIGNOFF PASS (run
-mcc_slice-03). The top is routed and 23 of its sign-off checks pass, DRC and
-LVS among them; its clock check had not finished (run mcc_top-04). What is open is listed below and in
-`signoff/pending`.
+Stepping A is signed off at both levels: the slice (run mcc_slice-04) and the
+top (run mcc_top-05) each end `SIGNOFF PASS` in both modes at every corner,
+and the project's own checks all pass (run checks-02). Stepping B is a setting
+of the floorplan scripts and is not laid out yet. What is open is listed below.
 
 ## Targets and results
 
 | target | limit | result | commit, run |
 |---|---|---|---|
-| clock, slice | 1.0 GHz at SS, 5% OCV, 30 ps setup and 8 ps hold uncertainty | setup +87.5 ps (SS), hold +8.7 ps (FF), both modes | 710efd6, mcc_slice-03 |
-| clock, top | 1.0 GHz at SS | setup +23.9 ps (SS), hold +9.5 ps (FF), both modes | 9c958fa, mcc_top-04 |
-| flat timing across the hierarchy | no negative slack, both modes, SS and FF | setup +11.4 ps (SS), hold +3.3 ps (FF) | 9c958fa, checks-01 |
-| clock skew at slice boundaries | port registers on both sides within 30 ps | FF 17.3 ps; SS 36.8 ps at 5 of 8 boundaries (open) | 9c958fa, checks-01 |
-| port budgets | core 400 ps, L2 550 ps, pass-through 500 ps, scan 2.5 ns | constraints pass sign-off's early checks at both levels | CI (`make ci`) |
-| L2 return beats | at least 1900 per kcycle | 2000 | baaf2c9, bench workload run |
-| lookups | at least 950 per kcycle | 1000 | baaf2c9, bench workload run |
-| beats into one slice | at least 950 per kcycle | 1000 | baaf2c9, bench workload run |
-| full scan | every flop on a chain, each chain shifts | 24 chains (8 top, 2 per slice), all shift in simulation | 9c958fa, checks-01 |
+| clock, slice | 1.0 GHz at SS, 5% OCV, 30 ps setup and 8 ps hold uncertainty | setup +86.4 ps (SS), hold +7.2 ps (FF), both modes | 995ad5f, mcc_slice-04 |
+| clock, top | 1.0 GHz at SS | setup +17.4 ps (SS), hold +10.9 ps (FF), both modes | a8626fd, mcc_top-05 |
+| flat timing across the hierarchy | no negative slack, both modes, SS and FF | setup +9.2 ps (SS), hold +9.3 ps (FF) | a8626fd, checks-02 |
+| clock skew at slice boundaries | port registers on both sides within 30 ps | at most 14.9 ps (SS), 8.6 ps (FF) | a8626fd, checks-02 |
+| port budgets | core 400 ps, L2 550 ps, pass-through 500 ps, scan 2.5 ns | sign-off's sdc check passes at both levels | a8626fd, mcc_top-05; 995ad5f, mcc_slice-04 |
+| L2 return beats | at least 1900 per kcycle | 2000 | a8626fd, mcc_top-05 (bench) |
+| lookups | at least 950 per kcycle | 1000 | a8626fd, mcc_top-05 (bench) |
+| beats into one slice | at least 950 per kcycle | 1000 | a8626fd, mcc_top-05 (bench) |
+| full scan | every flop on a chain, each chain shifts | 24 chains (8 top, 2 per slice), all shift in simulation | a8626fd, checks-02 |
 | return latency | at most 6 cycles | 6 (5 for column 0), by RTL assertion in every bench run | d7fcae3 |
 | pass-through latency | exactly 2 cycles, also through reset | 2, checked by the bench and an RTL assertion | d7fcae3 |
-| slice utilization | 50% at RTL freeze | 49.3% (cells over core less SRAMs) | 710efd6, mcc_slice-03 |
-| channels between slices | at most 12 um, no cells | 10.37 um, no cells (routed top) | 9c958fa, checks-01 |
-| SLVT share | at most 25% at each level | 0% at both levels (routed) | 9c958fa, checks-01 |
-| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.24%; top 1.92% (VSS), 1.63% (VDD) | 710efd6, mcc_slice-03; 9c958fa, mcc_top-04 |
-| power | about 160 mW planned | slice 13.5 mW with its SRAMs' 2.5 mW each; top in the run record | 710efd6, mcc_slice-03 |
-| sign-off | SIGNOFF PASS at both levels, both steppings | slice SIGNOFF PASS; top 23 checks passed, clocks, levels and record not finished; stepping B not laid out | 710efd6, mcc_slice-03; 9c958fa, mcc_top-04 |
+| slice utilization | 50% at RTL freeze | 49.3% (cells over core less SRAMs) | a8626fd, checks-02 |
+| channels between slices | at most 12 um, no cells | 10.37 um, no cells | a8626fd, checks-02 |
+| SLVT share | at most 25% at each level | 0% at both levels | a8626fd, checks-02 |
+| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.28%; top 1.92% (VSS), 1.62% (VDD) | 995ad5f, mcc_slice-04; a8626fd, mcc_top-05 |
+| power | about 160 mW planned | 129.9 mW at TT (slice 13.5 mW, with its SRAMs' 2.5 mW each) | a8626fd, mcc_top-05; 995ad5f, mcc_slice-04 |
+| sign-off | SIGNOFF PASS at both levels, both steppings | stepping A: SIGNOFF PASS at both levels; stepping B not laid out | a8626fd, mcc_top-05; 995ad5f, mcc_slice-04 |
+| `make signoff` from a clean checkout | every level rebuilt and signed off | see "Sign-off from a clean checkout" | a8626fd |
 
 The RTL is frozen at commit 710efd6 (see the specification, "RTL freeze");
 later RTL changes name the report, review or failing test behind them.
@@ -98,14 +99,14 @@ which tool runs each step.
 
 ## Open items
 
-- The top's clock check, levels and record, which had not finished in the
-  last sign-off run; `runs/signoff.csv` has no row for the top yet.
-- The clock skew between the top's and the slices' port registers is 31 to
-  37 ps at SS at five of eight boundaries, against 30 ps (`clock_report` in
-  `signoff/pending`).
-- `make signoff` has not yet been run end to end from a clean checkout; its
-  parts were run one by one.
+- Stepping B's layout, its sign-off, and the comparison of its strip and kept
+  pins (design review case 14).
 - Mutant survivor: `rtl/mcc_rotator.sv` line 93 (`reads_done_q`) changes only
   fill bytes whose mask bit is clear, which the interface leaves undefined, so
   no test at the ports can see it.
-- Stepping B's layout and the comparison of its kept pins.
+- The locked limits plan the slice at 42,000 cells and the top at 32,000,
+  where the requirements say 21,000 and 16,000; the lock is only an upper
+  bound for the size check, so nothing fails. The slice is about 9,500 placed
+  cells and the top about 49,700, and the specification's sizing says why.
+- Sign-off's DRC runs its deck on 216 of the top's 1,078 windows, a draw that
+  `--seed` changes; the other windows were not checked in these runs.
