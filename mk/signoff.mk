@@ -38,7 +38,7 @@ signoff:
 			echo "top-$$stepping-build: FAIL, not run without the slice"; failed=$$((failed + 1)); \
 		fi; \
 	done; \
-	$(call SIGNOFF_STEP,mcc_slice,signoff run $(SLICE_TOML) -j $(SIGNOFF_JOBS)); \
+	$(call SIGNOFF_STEP,mcc_slice,signoff run $(SLICE_TOML) --out $(SLICE_BUILD)/signoff -j $(SIGNOFF_JOBS)); \
 	for stepping in $(SIGNOFF_STEPPINGS); do \
 		$(call SIGNOFF_STEP,mcc_top-$$stepping,signoff run $(TOP_TOML) -D stepping=$$stepping \
 			-D slice_views=$(TOP_SLICE_VIEWS) -j $(SIGNOFF_JOBS)); \

@@ -42,10 +42,33 @@ of the floorplan scripts and is not laid out yet. What is open is listed below.
 | static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.28%; top 1.92% (VSS), 1.62% (VDD) | 995ad5f, mcc_slice-04; a8626fd, mcc_top-05 |
 | power | about 160 mW planned | 129.9 mW at TT (slice 13.5 mW, with its SRAMs' 2.5 mW each) | a8626fd, mcc_top-05; 995ad5f, mcc_slice-04 |
 | sign-off | SIGNOFF PASS at both levels, both steppings | stepping A: SIGNOFF PASS at both levels; stepping B not laid out | a8626fd, mcc_top-05; 995ad5f, mcc_slice-04 |
-| `make signoff` from a clean checkout | every level rebuilt and signed off | see "Sign-off from a clean checkout" | a8626fd |
+| `make signoff` from a clean checkout | every level rebuilt and signed off | slice PASS, checks pass; top FAIL on the recipe's report path (fixed, not rerun) | a8626fd |
 
 The RTL is frozen at commit 710efd6 (see the specification, "RTL freeze");
 later RTL changes name the report, review or failing test behind them.
+
+## Sign-off from a clean checkout
+
+`make signoff` ran once from a clean checkout of commit a8626fd (2 hours 55
+minutes, 4 sign-off cores). It rebuilt both levels to GDS with byte-identical
+final DEFs to those of runs mcc_slice-04 and mcc_top-05, and printed:
+
+```
+mcc_slice: SIGNOFF PASS
+mcc_top-a: SIGNOFF FAIL (26 passed; failed: power, ir, levels, record)
+checks-a: 7 passed, 0 failed, 0 open
+make signoff: FAIL, 1 steps failed and 0 open
+```
+
+The top's four failures are of the recipe, not the design: it wrote the
+slice's sign-off to the command's default folder, while the top's
+configuration reads the slice's report from `build/slice/signoff` (power, ir
+and levels: "there is no file build/slice/signoff/report.json"), and that
+commit's `runs/signoff.csv` had no top row yet (record). Every other top check,
+DRC, LVS, slack, clocks and sdc among them, passed, as all 29 did in run
+mcc_top-05 on the same layout. The recipe now writes the slice's report where
+the top reads it, and the top's row is committed; `make signoff` has not been
+run again since, so its clean-checkout verdict is still open.
 
 ## Building and testing
 
@@ -98,6 +121,9 @@ which tool runs each step.
 | `runs/` | run records and layout pictures |
 
 ## Open items
+
+- `make signoff` from a clean checkout, run again after its report-path fix
+  (see "Sign-off from a clean checkout").
 
 - Stepping B's layout, its sign-off, and the comparison of its strip and kept
   pins (design review case 14).
