@@ -49,7 +49,7 @@ later RTL changes name the report, review or failing test behind them.
 
 ## Sign-off from a clean checkout
 
-`make signoff` ran once from a clean checkout of commit a8626fd (2 hours 55
+`make signoff` ran once from a clean checkout of commit a8626fd (2 hours 37
 minutes, 4 sign-off cores). It rebuilt both levels to GDS with byte-identical
 final DEFs to those of runs mcc_slice-04 and mcc_top-05, and printed:
 
