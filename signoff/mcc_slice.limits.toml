@@ -23,3 +23,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Slice outline at RTL freeze: 50% utilization (cells over the core less the SRAM footprints)
+[[goal]]
+figure = "die_area_um2"
+max = 6124

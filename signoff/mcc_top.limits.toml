@@ -75,3 +75,8 @@ min = 950
 [[goal]]
 figure = "bench_slice_beats_per_kcycle"
 min = 950
+
+# Top outline at RTL freeze, stepping A (stepping B is narrower)
+[[goal]]
+figure = "die_area_um2"
+max = 106314
