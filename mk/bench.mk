@@ -3,7 +3,7 @@
 
 BENCH_BUILD := build/tb
 BENCH_DESIGN := designs/mcc_top.json
-BENCH_CONFIG := signoff/mcc_top.toml
+BENCH_CONFIG := signoff/mcc_top.common.toml
 BENCH_THREADS ?= 4
 BENCH_PENDING := tb/pending
 

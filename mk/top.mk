@@ -8,7 +8,8 @@ TOP_RTL ?= $(addprefix rtl/,mcc_top.sv mcc_lookup_arb.sv mcc_pending.sv mcc_time
 	mcc_clock_gate.sv mcc_sync.sv mcc_slice.sv)
 TOP_SDC := constraints/mcc_top/func.sdc
 TOP_CONFIG := $(CURDIR)/flow/mcc_top/config.mk
-TOP_TOML := signoff/mcc_top.toml
+# sign-off configuration of each stepping: mcc_top (A) and mcc_top-b (B)
+TOP_TOML = signoff/mcc_top$(if $(filter b,$(TOP_STEPPING)),-b).toml
 
 # the slice's abstract and timing views, as the slice flow writes them
 TOP_SLICE_VIEWS ?= build/slice/abstract
