@@ -1,7 +1,8 @@
 # The project's own checks of the final layouts, and their bad cases
 
 
-CHECKS_BUILD := build/checks
+# one folder for each stepping, so that both can be checked side by side
+CHECKS_BUILD = build/checks/$(TOP_STEPPING)
 
 # final layouts of both levels; any of them may be given on the command line
 CHECK_SLICE_NETLIST ?= $(SLICE_RESULTS)/6_final.v
@@ -171,4 +172,5 @@ checks:
 	echo "$$passed passed, $$failed failed, $$open open"; \
 	[ $$failed -eq 0 ]
 
-checks-bad: scan-sim-bad slvt-bad utilization-bad channels-bad flat-timing-bad clock-report-bad xprop-bad
+checks-bad: scan-sim-bad slvt-bad utilization-bad channels-bad flat-timing-bad clock-report-bad xprop-bad \
+	compare-steppings-bad

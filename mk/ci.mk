@@ -29,8 +29,15 @@ ci-top-early: $(CI_TOP_NETLIST)
 	signoff run signoff/mcc_top.toml --early $(CI_TOP_NETLIST) -j $(CI_THREADS) \
 		--out $(CI_BUILD)/mcc_top-early
 
+# stepping B's configuration, and the stepping comparison on its small cases
+.PHONY: ci-stepping-b
+ci-stepping-b:
+	signoff validate signoff/mcc_top-b.toml
+	signoff run signoff/mcc_top-b.toml --only lock -j $(CI_THREADS) --out $(CI_BUILD)/mcc_top-b-lock
+	$(MAKE) --no-print-directory compare-steppings-bad
+
 # Each step runs even when one before it failed; the summary line counts them.
-CI_STEPS := ci-function slice-ci ci-top-early
+CI_STEPS := ci-function slice-ci ci-top-early ci-stepping-b
 
 .PHONY: ci
 ci:

@@ -1,58 +1,34 @@
-# Sign-off of both levels, rebuilt from the checkout
+# Sign-off of every level of both steppings, rebuilt from the checkout
+# (scripts/signoff_all.sh): the slice, the top of stepping A and of stepping B,
+# the comparison of the two tops, and the project's own checks on each
 
 SIGNOFF_BUILD := build/signoff-run
 SIGNOFF_JOBS ?= 4
-SIGNOFF_STEPPINGS ?= a
+SIGNOFF_STEPPINGS ?= a b
 
-# $(call SIGNOFF_STEP,name,command): runs a step into its log and prints its
-# verdict; the shell variables failed and open count the misses.
-define SIGNOFF_STEP
-	log=$(SIGNOFF_BUILD)/$(1).log; \
-	echo "== $(1)"; \
-	if $(2) > $$log 2>&1; then status=0; else status=$$?; fi; \
-	verdict=$$(grep -h -o "^SIGNOFF [A-Z]*" $$log | tail -n 1); \
-	if [ -n "$$verdict" ]; then \
-		echo "$(1): $$verdict"; \
-		case "$$verdict" in \
-			"SIGNOFF PASS") ;; \
-			"SIGNOFF OPEN") open=$$((open + 1)) ;; \
-			*) failed=$$((failed + 1)) ;; \
-		esac; \
-	elif [ $$status -eq 0 ]; then \
-		echo "$(1): done"; \
-	else \
-		tail -5 $$log; echo "$(1): FAIL, see $$log"; failed=$$((failed + 1)); \
-	fi
-endef
+# the strip and kept-pin comparison of the routed tops
+COMPARE_DEF = build/top/orfs/results/asap7/mcc_top/$(1)/6_final.def
+COMPARE_LEFS = $(TOP_SLICE_LEF) $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+COMPARE_ARGS = $(call COMPARE_DEF,a) $(call COMPARE_DEF,b) $(addprefix --lef ,$(COMPARE_LEFS))
 
-.PHONY: signoff
+.PHONY: signoff compare-steppings compare-steppings-bad
 signoff:
-	@mkdir -p $(SIGNOFF_BUILD)
-	@set -o pipefail; failed=0; open=0; \
-	$(call SIGNOFF_STEP,slice-build,$(MAKE) --no-print-directory slice-place slice-gds slice-views); \
-	slice_built=$$failed; \
-	for stepping in $(SIGNOFF_STEPPINGS); do \
-		if [ $$slice_built -eq 0 ]; then \
-			$(call SIGNOFF_STEP,top-$$stepping-build,$(MAKE) --no-print-directory TOP_STEPPING=$$stepping top-place top-gds); \
-		else \
-			echo "top-$$stepping-build: FAIL, not run without the slice"; failed=$$((failed + 1)); \
-		fi; \
-	done; \
-	$(call SIGNOFF_STEP,mcc_slice,signoff run $(SLICE_TOML) --out $(SLICE_BUILD)/signoff -j $(SIGNOFF_JOBS)); \
-	for stepping in $(SIGNOFF_STEPPINGS); do \
-		$(call SIGNOFF_STEP,mcc_top-$$stepping,signoff run $(TOP_TOML) -D stepping=$$stepping \
-			-D slice_views=$(TOP_SLICE_VIEWS) -j $(SIGNOFF_JOBS)); \
-		echo "== checks-$$stepping"; \
-		if $(MAKE) --no-print-directory TOP_STEPPING=$$stepping checks | tee $(SIGNOFF_BUILD)/checks-$$stepping.log; then \
-			grep -q "^OPEN" $(SIGNOFF_BUILD)/checks-$$stepping.log && open=$$((open + 1)); \
-		else \
-			failed=$$((failed + 1)); \
-		fi; \
-	done; \
-	if [ $$failed -gt 0 ]; then \
-		echo "make signoff: FAIL, $$failed steps failed and $$open open"; exit 1; \
-	elif [ $$open -gt 0 ]; then \
-		echo "make signoff: NOT SIGNED OFF, $$open steps open on signoff/pending"; \
-	else \
-		echo "make signoff: SIGNED OFF, every level SIGNOFF PASS and every check passed"; \
-	fi
+	SIGNOFF_BUILD=$(SIGNOFF_BUILD) SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_STEPPINGS="$(SIGNOFF_STEPPINGS)" \
+	MAKE="$(MAKE)" SLICE_TOML=$(SLICE_TOML) SLICE_SIGNOFF_OUT=$(SLICE_BUILD)/signoff \
+	TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS) COMPARE_ARGS="$(COMPARE_ARGS)" \
+	bash scripts/signoff_all.sh
+
+compare-steppings:
+	python3 scripts/compare_steppings.py $(COMPARE_ARGS)
+
+# small DEFs of both steppings: the good pair passes, each bad one fails for its own reason
+COMPARE_CASE_LEFS = --lef tests/cases/steppings_cells.lef
+compare-steppings-bad:
+	@mkdir -p build/checks
+	python3 scripts/compare_steppings.py tests/cases/steppings_a.def tests/cases/steppings_b.def $(COMPARE_CASE_LEFS)
+	@! python3 scripts/compare_steppings.py tests/cases/steppings_a.def tests/cases/steppings_b_moved_pin.def \
+		$(COMPARE_CASE_LEFS) > build/checks/steppings_moved_pin.log 2>&1
+	$(call CHECK_BAD,compare steppings,build/checks/steppings_moved_pin.log,FAIL pin n_pin (north): B at,the north pin moved by one track)
+	@! python3 scripts/compare_steppings.py tests/cases/steppings_a.def tests/cases/steppings_b_cell_in_strip.def \
+		$(COMPARE_CASE_LEFS) > build/checks/steppings_cell_in_strip.log 2>&1
+	$(call CHECK_BAD,compare steppings,build/checks/steppings_cell_in_strip.log,FAIL strip: cell late_cell reaches past,the cell left in the strip)
