@@ -101,12 +101,68 @@ The top units, from the west edge eastwards:
    * - ``mcc_passthru``
      - The two flop stages of the pass-through bus, without reset.
 
-A slice has about 8,500 placed cells at the chosen queue depth, far fewer than
-the 21,000 first estimated. Synthesis gives the top about 26,000 cells, about
-8,400 of them flops (tap registers 2,150, pending table 2,000, request queues
-800, pass-through 576, and the port, return, spine and lookup registers). The
-block then comes to about 95,000 placed cells, well inside the specification's
-upper sizes for both levels.
+Synthesis gives a slice about 7,200 cells at the chosen queue depth, far fewer
+than the 21,000 first estimated, and the top about 26,000, about 8,400 of them
+flops (tap registers 2,150, pending table 2,000, request queues 800,
+pass-through 576, and the port, return, spine and lookup registers). The
+routed levels hold more, because the flow adds hold buffers, port buffers, the
+clock tree and repair buffers. The table counts the placed cells of the routed
+layouts as sign-off does (fill, taps, end caps and macros left out), by the
+step that added them (``scripts/cell_breakdown.py`` on the final DEF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - placed cells
+     - slice (mcc_slice-04)
+     - top, stepping A (mcc_top-05)
+     - top, stepping B (mcc_top-b-01)
+   * - synthesized logic and registers
+     - 7,075
+     - 25,446
+     - 25,667
+   * - hold buffers
+     - 1,245
+     - 6,129
+     - 5,383
+   * - setup repair buffers and remapped gates
+     - 371
+     - 12,394
+     - 11,649
+   * - slew, load and wire-length buffers
+     - 0
+     - 553
+     - 704
+   * - port buffers
+     - 717
+     - 4,331
+     - 4,330
+   * - clock tree
+     - 110
+     - 837
+     - 765
+   * - scan port buffers
+     - 2
+     - 8
+     - 8
+   * - placed cells
+     - 9,520
+     - 49,698
+     - 48,506
+   * - taps and end caps, apart
+     - 601
+     - 5,493
+     - 5,493
+
+The top's 23,500 cells beyond its 26,191 synthesized ones are thus mostly the
+flow's: 12,400 from setup repair (buffers on the long spine wires and gates
+remapped on the merge loop), 6,100 from hold repair (the flow's report gives
+6,114, 13 and 2 hold buffers in its three repair passes), 4,300 port buffers,
+840 clock buffers and 550 slew buffers, less about 750 synthesized cells that
+repair removed or merged. With eight slices the block comes to about
+125,900 placed cells in stepping A and 124,700 in stepping B, and 16 SRAMs.
+The plan's 184,000 rested on a slice of 21,000 cells. Both counts lie well
+inside the specification's upper sizes for both levels.
 
 Clock gates, synchronizers and SRAMs stand behind wrappers: ``mcc_clock_gate``
 (ICGx1_ASAP7_75t_R, with ``scan_en`` on its test enable), ``mcc_sync`` (two
@@ -554,6 +610,20 @@ buffer delay ahead of the registers that feed them, which their data inputs
 need for hold, and their pins do not load the branch of any flop (run
 mcc_slice-04).
 
+The insertion delay from the ``clk`` pin to the registers is about 520 ps at
+SS (523 ps mean in run mcc_top-05, 393 ps at TT, 318 ps at FF). The slices set
+it. The trunk and the column trees bring each slice clock pin to about 345 ps
+at SS, and a slice takes another 171 ps from its clock pin to its port
+registers, so the top's own registers are balanced to the same 520 ps, or the
+slice boundaries would miss the 30 ps skew limit. The top's registers could be
+clocked earlier only if the slices' trees were shorter. Because the port
+budgets count from the mean clock arrival at the port registers, an integrator
+must balance the chip's clock tree so that the registers of the neighbouring
+blocks that talk to these ports are clocked at the same time as the block's
+port registers, that is, about 520 ps (SS), 390 ps (TT) and 320 ps (FF) after
+the edge at the ``clk`` pin. The integration notes give the figures for each
+stepping.
+
 Registers that load under an enable, such as queue slots, port and return
 registers, pending entries and tap records, are gated through
 ``mcc_clock_gate``. Its test enable is ``scan_en``, so gated registers shift
@@ -819,11 +889,70 @@ Stepping B cuts it off, and the die becomes 436.428 x 219.24 um
 (0.096 mm\ :sup:`2`). The ``pt_in`` pins move west with the edge by the strip's
 48.492 um and keep their order and pitch. The north, south and west pins, the
 slices and their core pins stay at their absolute positions. The RTL and the
-netlist are stepping A's, no slice is rehardened, and stepping B uses stepping
-A's slice views. The east margin keeps the east port buffers and the slices'
-east edge inside the new core, and the pass-through keeps its two cycles.
-Stepping B is a variant of each sign-off configuration (``-D stepping=b``),
-named ``mcc_top-b`` and ``mcc_slice-b``.
+synthesized netlist are stepping A's, no slice is rehardened, and stepping B
+uses stepping A's slice views. The top is placed and routed again inside the
+narrower die with the same scripts (``make top-place top-gds
+TOP_STEPPING=b``). Its sign-off configuration is ``signoff/mcc_top-b.toml``
+(``mcc_top-b``), which shares every setting with stepping A's but the feed
+points, and adds stepping B's outline as a goal on the die area.
+
+Because stepping A already keeps the strip free of cells, little else changes.
+We went through each part of the floorplan that the east edge touches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - part
+     - stepping A
+     - stepping B
+   * - ``pt_in`` pins
+     - x = 484.92 um, y = 82.064 to 137.168 um, every 0.192 um on M6
+     - x = 436.428 um, same y, layer and pitch
+   * - ``pt_in`` port buffers
+     - in the east margin (x = 430 to 435 um), as near the pins as the strip
+       allows
+     - in the spine (x = 371 to 403 um), where the placer puts them on the
+       way to the east stage
+   * - pass-through east stage
+     - about 150 um from the east edge (x = 332 to 337 um)
+     - about 150 um from the east edge (x = 283 to 288 um)
+   * - ``pt_in`` wire, pin to east stage
+     - about 150 um
+     - about 150 um, so the 500 ps ``pt_in`` budget is unchanged
+   * - east stage to west stage
+     - about 185 um
+     - about 136 um
+   * - power mesh, M8 and M9
+     - straps every 50 um under the bumps, VDD to x = 462.5 um, VSS to
+       x = 437.5 um
+     - VDD to x = 412.5 um, VSS to x = 387.5 um; the VDD strap at 462.5 um and
+       the VSS strap at 437.5 um fall in the strip
+   * - sign-off feed points
+     - 140 on VDD, 108 on VSS
+     - 126 on VDD, 96 on VSS (one column of pads fewer on each rail)
+   * - clock trunk
+     - ends at the tap of column 3 (x = 384.9 um)
+     - the same, since the spine and trunk are sized on stepping B's width
+   * - taps and end caps
+     - 5,493, with no rows in the strip
+     - 5,493, rows end at the new core edge
+
+The pass-through keeps its two flop stages in both steppings. The east stage
+follows the east edge, so the ``pt_in`` wire and its budget stay as they are,
+and only the stage-to-stage wire gets shorter. The east VSS rail of stepping B
+is fed from the straps at 387.5 um through M7, about 49 um away, and its drop
+is given in the stepping B run record.
+
+Stepping B's routed netlist differs from stepping A's only in buffers, sizes
+and scan order. Sign-off proves each final netlist equal to the same
+synthesized netlist (``equiv``) and to the RTL (``rtl``), so the two steppings
+are equal in function. A project script compares the two routed tops
+(``make compare-steppings``, also run by ``make signoff``). It checks that
+every north, south and west pin lies at the same position and on the same
+layer, that every east pin lies at its stepping A position less the strip
+width, that every slice is in place, and that no cell, pin or wire of stepping
+B lies in the strip.
 
 Timing budgets
 --------------
