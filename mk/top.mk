@@ -91,16 +91,17 @@ top-early:
 		--out $(TOP_BUILD)/early
 
 # picture of the routed layout, or of the placed one before routing
+TOP_PICTURE = mcc_top$(if $(filter b,$(TOP_STEPPING)),-b).png
 .PHONY: top-picture
 top-picture:
 	test -f $(TOP_RESULTS)/3_place.odb.def || (echo "top-picture: no placed DEF, run make top-place"; exit 1)
 	mkdir -p $(TOP_BUILD)/picture
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_LEFS) $(abspath $(TOP_SLICE_LEF))" \
 	PICTURE_DEF=$(or $(wildcard $(TOP_RESULTS)/6_final.def),$(TOP_RESULTS)/3_place.odb.def) \
-	PICTURE_PNG=$(TOP_BUILD)/picture/mcc_top.png PICTURE_RESOLUTION=0.5 \
-	openroad -no_init -exit flow/common/picture.tcl > $(TOP_BUILD)/picture/picture.log 2>&1 \
-		|| (tail -20 $(TOP_BUILD)/picture/picture.log; exit 1)
-	@echo "picture: $(TOP_BUILD)/picture/mcc_top.png"
+	PICTURE_PNG=$(TOP_BUILD)/picture/$(TOP_PICTURE) PICTURE_RESOLUTION=0.5 \
+	openroad -no_init -exit flow/common/picture.tcl > $(TOP_BUILD)/picture/picture-$(TOP_STEPPING).log 2>&1 \
+		|| (tail -20 $(TOP_BUILD)/picture/picture-$(TOP_STEPPING).log; exit 1)
+	@echo "picture: $(TOP_BUILD)/picture/$(TOP_PICTURE)"
 
 # clock tree, routing and the final layout, each stage from the saved one
 # before it and redone in full, since the flow's make file does not follow our
