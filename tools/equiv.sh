@@ -26,7 +26,7 @@ for parameter in $EQUIV_PARAMETERS; do
 done
 
 TMPDIR=/tmp gatesyn ref --top "$EQUIV_TOP" "${libs[@]}" "${removed[@]}" "${parameters[@]}" \
-    --ignore-assertions --findings "$work/in/findings.txt" -o "$work/in/ref.v" $EQUIV_RTL \
+    --ignore-assertions --threads "$EQUIV_THREADS" --findings "$work/in/findings.txt" -o "$work/in/ref.v" $EQUIV_RTL \
     > "$work/reference.log" 2>&1 || { tail -20 "$work/reference.log"; exit 1; }
 
 EQUIV_NETLIST="$work/in/net.v" /usr/local/bin/laypnr -no_init -threads "$EQUIV_THREADS" \
@@ -40,7 +40,7 @@ fi
 
 cp -r "$EQUIV_STAGES" "$work/in/stages"
 tclsh "$tools/equiv_job.tcl" "$work/job.yaml" "$EQUIV_TOP" "$EQUIV_CLOCKS" "$EQUIV_CONSTANTS" \
-    "$EQUIV_RESETS" "$EQUIV_LIBS $EQUIV_MACRO_LIBS" "$golden_x"
+    "$EQUIV_RESETS" "$EQUIV_LIBS $EQUIV_MACRO_LIBS" "$golden_x" "$EQUIV_THREADS"
 
 cd "$work"
 status=0
