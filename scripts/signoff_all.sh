@@ -5,6 +5,7 @@
 #
 #   the slice, built and routed; its sign-off runs while the tops are built
 #   the top of each stepping, built and routed from the same slice views
+#   each routed top proved equal to the RTL
 #   the strip and kept-pin comparison of stepping B with stepping A
 #   sign-off of each top, side by side, once the slice's report is there
 #   the project's own checks on each stepping
@@ -75,6 +76,15 @@ for stepping in $steppings; do
         fi
     else
         echo "top-$stepping-build: FAIL, not run without the slice" | tee -a "$verdicts"
+    fi
+done
+
+# each routed top against the RTL, the slices compared at their pins
+for stepping in $steppings; do
+    if [ -n "${built[$stepping]:-}" ]; then
+        step "equiv-$stepping" $make_cmd --no-print-directory TOP_STEPPING=$stepping top-equiv || true
+    else
+        echo "equiv-$stepping: FAIL, not run without the top" | tee -a "$verdicts"
     fi
 done
 
