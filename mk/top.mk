@@ -170,13 +170,16 @@ handoff:
 		$(call PNR_SCRIPT,flow/mcc_top/views.tcl) > $(HANDOFF)/$$name.log 2>&1 \
 			|| { tail -20 $(HANDOFF)/$$name.log; exit 1; }; \
 		test -s $(HANDOFF)/mcc_top_$$name.lib || { echo "handoff: no $$name view"; exit 1; }; \
+		$(call HANDOFF_SDC_RUN,$$name,$${corner##*:}) > $(HANDOFF)/sdc_$$name.log 2>&1 \
+			|| { tail -20 $(HANDOFF)/sdc_$$name.log; exit 1; }; \
+		grep -h "^handoff sdc" $(HANDOFF)/sdc_$$name.log; \
 	done
 	rm -f $(HANDOFF)/views_*.sdc
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/mcc_top.v
 	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/mcc_top.spef
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/mcc_top.gds
-	cp constraints/mcc_top/func.sdc constraints/mcc_top/shift.sdc $(HANDOFF)/
 	python3 scripts/pin_order.py $(TOP_RESULTS)/6_final.def $(HANDOFF)/mcc_top_pins.csv
 	cp $(TOP_SLICE_VIEWS)/mcc_slice.lef $(TOP_SLICE_VIEWS)/mcc_slice_*.lib $(TOP_SLICE_VIEWS)/mcc_slice_*.port_clock \
 		$(TOP_SLICE_VIEWS)/mcc_slice.v $(TOP_SLICE_VIEWS)/mcc_slice.spef $(TOP_SLICE_VIEWS)/mcc_slice.gds $(HANDOFF)/slice/
 	ls $(HANDOFF) $(HANDOFF)/slice
+	$(MAKE) --no-print-directory handoff-check

@@ -1,0 +1,46 @@
+# Constraints of the hand-off: a self-contained SDC for each mode and corner,
+# and their check in sessions that read the hand-off alone
+
+HANDOFF_MODES := func shift
+
+# $(call HANDOFF_SDC_RUN,corner name,SS|TT|FF): the SDCs of every mode at one
+# corner, in a session of their own on the routed top
+HANDOFF_SDC_RUN = HANDOFF_CORNER=$(1) HANDOFF_ODB=$(TOP_RESULTS)/6_final.odb \
+	HANDOFF_SPEF=$(TOP_RESULTS)/6_final.spef HANDOFF_OUT=$(abspath $(HANDOFF)) \
+	HANDOFF_MODES="$(foreach mode,$(HANDOFF_MODES),$(mode)=constraints/mcc_top/$(mode).sdc)" \
+	HANDOFF_LIBS="$(call TOP_CORNER_LIBS,$(2)) $(abspath $(TOP_SLICE_VIEWS))/mcc_slice_$(1).lib" \
+	$(call PNR_SCRIPT,scripts/handoff_sdc.tcl)
+
+# $(call HANDOFF_CHECK_RUN,folder,mode,corner name,SS|FF,sdc,log): one mode and
+# corner from the hand-off files and the kit's cells only
+HANDOFF_CHECK_RUN = HANDOFF_CHECK_LABEL="$(1) $(2) $(3)" \
+	HANDOFF_CHECK_NETLIST=$(1)/mcc_top.v HANDOFF_CHECK_SPEF=$(1)/mcc_top.spef \
+	HANDOFF_CHECK_LIBS="$(call TOP_CORNER_LIBS,$(4)) $(1)/slice/mcc_slice_$(3).lib" \
+	HANDOFF_CHECK_SDC=$(5) $(call PNR_SCRIPT,scripts/check_handoff.tcl) > $(6) 2>&1
+HANDOFF_CHECK_CORNERS := slow:SS fast:FF
+HANDOFF_CHECK_FOLDERS ?= $(HANDOFF)
+
+.PHONY: handoff-check handoff-check-bad
+handoff-check:
+	@failed=0; \
+	for folder in $(HANDOFF_CHECK_FOLDERS); do \
+		mkdir -p $$folder/check; \
+		for mode in $(HANDOFF_MODES); do \
+			for corner in $(HANDOFF_CHECK_CORNERS); do \
+				name=$${corner%%:*}; log=$$folder/check/$$mode-$$name.log; \
+				$(call HANDOFF_CHECK_RUN,$$folder,$$mode,$$name,$${corner##*:},$$folder/mcc_top_$${mode}_$$name.sdc,$$log) \
+					|| failed=$$((failed + 1)); \
+				grep -h "^handoff check.*\(WNS\|FAIL\)" $$log; \
+				grep -q "^handoff check.*: PASS$$" $$log || { tail -3 $$log; failed=$$((failed + 1)); }; \
+			done; \
+		done; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# a hand-off SDC that still sources the sign-off helper
+handoff-check-bad:
+	@mkdir -p $(HANDOFF)/check
+	@! $(call HANDOFF_CHECK_RUN,$(HANDOFF),func,slow,SS,tests/cases/handoff_sources_helper.sdc,$(HANDOFF)/check/bad.log)
+	$(call CHECK_BAD,hand-off check,$(HANDOFF)/check/bad.log,handoff_sources_helper.sdc line [0-9]* sources a file,the SDC that sources the sign-off helper)
+
+checks-bad: handoff-check-bad
