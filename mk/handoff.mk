@@ -44,3 +44,9 @@ handoff-check-bad:
 	$(call CHECK_BAD,hand-off check,$(HANDOFF)/check/bad.log,handoff_sources_helper.sdc line [0-9]* sources a file,the SDC that sources the sign-off helper)
 
 checks-bad: handoff-check-bad
+
+# the pins that move between the steppings, for the integration notes, from the
+# pin orders of both hand-off folders (make handoff for a and b first)
+.PHONY: pin-moves
+pin-moves:
+	python3 scripts/pin_moves.py build/handoff/a/mcc_top_pins.csv build/handoff/b/mcc_top_pins.csv doc/pin_moves.rst
