@@ -122,28 +122,123 @@ Pins
 
    * - edge
      - ports
+     - layer
    * - north
      - ``core0_*`` to ``core3_*``, each group over its slice
+     - M5, mostly 0.192 um apart
    * - south
      - ``core4_*`` to ``core7_*``, each group over its slice
+     - M5, mostly 0.192 um apart
    * - west
      - ``l2_0_*`` above the spine and ``l2_1_*`` below it, and ``pt_out``,
        ``clk``, ``ref_clk``, ``rst_n``, ``ref_rst_n`` and ``scan_*`` within the
        spine's height
+     - L2 ports on M4 and M6 in turn, ``pt_out`` on M6, the rest on M4
    * - east
      - ``pt_in``, each bit level with its ``pt_out`` bit
+     - M6, every 0.192 um
 
-The pin order file of each stepping gives each pin's edge, layer and position.
-The block routes signals on M1 to M7.
+The pin order file of each stepping (``mcc_top_pins.csv`` in its hand-off
+folder) gives each pin's edge, order, layer and position. The block routes
+signals on M1 to M7 and keeps M8 and M9 for its power mesh.
+
+Only the ``pt_in`` pins differ between the steppings. The table below is
+written by ``make pin-moves`` from the two pin order files that ``make
+handoff`` wrote, and ``make compare-steppings`` checks the same on the routed
+layouts.
+
+.. include:: pin_moves.rst
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stepping
+     - die
+     - area
+     - placed cells (top)
+   * - A (``mcc_top``)
+     - 484.92 x 219.24 um
+     - 106,314 um\ :sup:`2`
+     - 49,698 (run mcc_top-05)
+   * - B (``mcc_top-b``)
+     - 436.428 x 219.24 um
+     - 95,682 um\ :sup:`2`
+     - 48,506 (run mcc_top-b-01)
+
+Both hold the same eight slices (90.72 x 67.50 um each, 9,520 placed cells and
+two SRAMs, run mcc_slice-04) at the same positions. The core is inset 1.08 um
+from the die on every side.
 
 Power
 -----
 
-M8 and M9 carry the block's power mesh, which the chip's bumps feed at points
-along the M9 straps under each pad, with the bumps of each rail about 50 um
-apart. By estimate the block draws about 140 mW, and its grid was planned for
-160 mW. Its static IR drop is held to 2.5% of the supply in the top and 0.5% in
-the slices, and the chip's drop comes on top of that.
+M8 and M9 carry the block's power mesh, with straps 1.6 um wide under the
+bumps of each rail, 50 um apart. VDD bumps stand at x, y = 12.5 + 50 *i* um and
+VSS bumps 25 um further in x and y. The chip must feed each rail at the pads
+over these straps. Sign-off feeds the mesh at three points on the M9 strap
+under each pad (the pad's middle and 6 um either way), which is how the
+figures below were taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stepping
+     - M9 straps, VDD
+     - M9 straps, VSS
+     - feed points
+     - static drop, VDD / VSS
+   * - A
+     - x = 12.5 to 462.5 um
+     - x = 37.5 to 437.5 um
+     - 140 VDD, 108 VSS
+     - 1.62% / 1.92% (run mcc_top-05)
+   * - B
+     - x = 12.5 to 412.5 um
+     - x = 37.5 to 387.5 um
+     - 126 VDD, 96 VSS
+     - 1.62% / 1.92% (run mcc_top-b-01)
+
+The drop is held to 2.5% of the supply in the top and 0.5% in the slices
+(0.28%, run mcc_slice-04), and the chip's drop comes on top of that. The worst
+points lie inside slices 1 and 6 in either stepping. The block draws 129.9 mW
+(A) and 128.9 mW (B) at TT on the bench's workload, 108 mW of it in the eight
+slices. These power figures are estimates, as the SRAM's view is typical only.
+
+Clock
+-----
+
+``clk`` enters on the west edge at the spine's middle (M4). Port budgets count
+from the mean clock arrival at the block's registers, so the chip's clock tree
+must clock the registers on the other side of each port at that time. The
+figures are the insertion delay from the ``clk`` pin, over the top's 8,379
+registers, as the hand-off SDCs give them (``make handoff``, commit e3e4157 on
+the layouts of runs mcc_top-05 and mcc_top-b-01). Early and late are the means
+with the 5% derate applied.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - stepping A, mean (early to late)
+     - stepping B, mean (early to late)
+   * - SS
+     - 515.3 ps (482.1 to 548.5)
+     - 496.6 ps (464.2 to 529.0)
+   * - TT
+     - 385.4 ps (361.0 to 409.9)
+     - 372.9 ps (348.9 to 396.9)
+   * - FF
+     - 311.3 ps (291.8 to 330.8)
+     - 302.3 ps (283.2 to 321.5)
+
+Inside each slice the port registers lie 171.1 ps (SS), 127.5 ps (TT) and
+102.9 ps (FF) after the slice's clock pin (the slice's ``.port_clock`` views),
+and the top brings each slice clock pin to about 345 ps at SS so that the two
+sides of each slice boundary agree within 30 ps. ``ref_clk`` reaches only two
+registers, about 32 ps (SS) after its pin.
 
 Port budgets
 ------------
@@ -151,16 +246,15 @@ Port budgets
 Each port is timed with 400 ps (core ports), 550 ps (L2 ports and ``rst_n``) or
 500 ps (pass-through) outside the block in the functional mode, and 2.5 ns on
 the scan ports in scan shift. ``ref_rst_n`` has half a ``ref_clk`` period
-(10 ns). Budgets count from the mean clock arrival at the block's port
-registers. The block assumes a BUFx2_ASAP7_75t_R driver and a 4 fF load on each
-port. The neighbour's logic must fit the rest of the 1 ns cycle.
+(10 ns). Budgets count from the mean clock arrival above. The block assumes a
+BUFx2_ASAP7_75t_R driver and a 4 fF load on each port, and buffers every port
+inside. The neighbour's logic must fit the rest of the 1 ns cycle.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views below from the routed layout of one stepping
-(``TOP_STEPPING``, ``a`` unless set) into ``build/handoff/STEPPING``. Stepping
-B's come the same way once it is laid out; until then only stepping A's exist.
+``make handoff TOP_STEPPING=a`` and ``make handoff TOP_STEPPING=b`` build the
+views of each routed stepping into ``build/handoff/a`` and ``build/handoff/b``.
 Each timing view is written in a session with only its corner loaded, and from
 the SDC without its port driver, which would otherwise be counted into every
 arc.
@@ -169,27 +263,83 @@ arc.
    :header-rows: 1
 
    * - view
-     - contents
+     - files
    * - GDS
-     - the top with the eight slices merged in
+     - ``mcc_top.gds``, the top with the eight slices merged in
    * - LEF
-     - abstract of ``mcc_top``, and of ``mcc_slice`` (90.72 x 67.50 um)
+     - ``mcc_top.lef``, and ``slice/mcc_slice.lef`` (90.72 x 67.50 um)
    * - Liberty
-     - timing views of each level at SS, TT and FF
+     - ``mcc_top_slow.lib``, ``_typical`` and ``_fast``, and the slice's in
+       ``slice/``
    * - netlist
-     - the final Verilog netlist of each level, with scan
+     - ``mcc_top.v`` and ``slice/mcc_slice.v``, final, with scan
    * - SPEF
-     - extracted parasitics of each level
+     - ``mcc_top.spef`` and ``slice/mcc_slice.spef``
    * - SDC
-     - one constraint set for each mode, ``func`` and ``shift``
+     - ``mcc_top_MODE_CORNER.sdc`` for ``func`` and ``shift`` at ``slow``,
+       ``typical`` and ``fast``
    * - pin order
-     - edge, order, layer and position of each top-level pin (CSV)
-   * - slice views
-     - the slice's LEF, timing views at SS, TT and FF, netlist, SPEF and GDS,
-       and the mean insertion delay of its port registers at each corner
+     - ``mcc_top_pins.csv``
+   * - slice clock
+     - ``slice/mcc_slice_CORNER.port_clock``, the insertion delay of the
+       slice's port registers
 
-The SRAM model is typical only. Timing through the SRAMs in the SS and FF views,
-and the SRAM share of the power figure, are therefore estimates.
+The SDCs are self-contained. Each port delay is written as a number from the
+ideal clock edge, with the mean clock arrival of that layout and corner already
+added (the early mean for input minimum and output maximum, the late mean for
+input maximum and output minimum), and a comment gives the budget it came from.
+They hold for their own stepping and corner only. ``make handoff`` reads each
+stepping's views in a fresh session at SS and FF in each mode, with the kit's
+cells, the netlist, the SPEF and the SDC alone, and fails on a file that can't
+be read, a constraint that matches nothing or an unconstrained endpoint
+(``make handoff-check``). It gave, at commit e3e4157:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stepping, mode
+     - WNS, SS
+     - WNS, FF
+     - worst hold, SS
+     - worst hold, FF
+   * - A, ``func``
+     - 9.2 ps
+     - 205.1 ps
+     - 42.7 ps
+     - 10.8 ps
+   * - A, ``shift``
+     - 4,823.3 ps
+     - 4,895.9 ps
+     - 42.7 ps
+     - 10.8 ps
+   * - B, ``func``
+     - 5.3 ps
+     - 204.3 ps
+     - 33.9 ps
+     - 9.5 ps
+   * - B, ``shift``
+     - 4,826.8 ps
+     - 4,899.5 ps
+     - 33.9 ps
+     - 9.5 ps
+
+These are flat figures of the top on the slices' timing views. Sign-off's own
+figures differ by about a picosecond where its reference pin and the mean part
+(stepping B's hold at FF is 8.3 ps there).
+
+What is an estimate
+-------------------
+
+- The SRAM model is typical only. Timing through the SRAMs at SS and FF is
+  derated by 10% in place of 5%, and the SRAM share of the power figures comes
+  from that view.
+- Sign-off's DRC ran the deck on 216 of the top's 1,078 windows in each run,
+  with the command's default draw. The other windows were not checked.
+- The top is timed against the slice's timing views. Flat timing of the whole
+  block with the slices' routed netlists (the project's own check) finds up to
+  11 ps less setup slack at SS (+9.2 against +17.4 ps in stepping A, +5.3
+  against +16.6 ps in stepping B, runs checks-02 and checks-03), and the same
+  hold at FF within 2 ps. Both are met.
 
 Stepping B
 ----------
@@ -197,9 +347,10 @@ Stepping B
 In stepping B the tensor-memory block east of this one takes a full-height
 strip, 10% of stepping A's width (48.492 um), along the east edge. Stepping B is
 stepping A with that strip cut off. The die becomes 436.428 um wide, and the
-``pt_in`` pins move west with the edge by the strip's width, keeping their order
-and pitch. The north, south and west pins keep their absolute positions, and so
-do the slices and their core pins. The RTL is unchanged and the netlist is equivalent to
-stepping A's. No slice is rehardened, so both steppings use the same slice
-views. The budgets above hold in both, and the pass-through keeps its two
+``pt_in`` pins move west with the edge by the strip's width, keeping their
+order and pitch. The north, south and west pins keep their absolute positions,
+and so do the slices and their core pins. The RTL and the synthesized netlist
+are unchanged, and each stepping's routed netlist is proved equal to the RTL
+(``make top-equiv``). No slice is rehardened, so both steppings use the same
+slice views. The budgets above hold in both, and the pass-through keeps its two
 cycles.
