@@ -270,6 +270,12 @@ its signed-off layout (run mcc_top-05, commit a8626fd).
        figure, which counts the SRAMs, reads 76.6%.
      - ``make checks`` (utilization), mcc_slice-04
    * - 14
-     - Open: stepping B is a setting of the floorplan scripts but not laid
-       out, and the strip and kept-pin comparison script does not exist yet.
-     - none yet
+     - Stepping B is laid out in its 436.428 um die. Slices 3 and 7 end 6.08
+       um inside the new east edge (the 5 um margin and the core margin), and
+       the 288 ``pt_in`` port buffers have room: the placer puts them in the
+       spine at x = 371 to 403 um, on the way to the pass-through's east stage,
+       and the top routes with no violation. The comparison with stepping A
+       passes: 1,620 north, 1,620 south and 1,069 west pins in place, the 288
+       east pins 48.492 um further west at the same pitch (0.192 um), every
+       slice in place, and no cell, pin or wire in the strip.
+     - mcc_top-b-01, ``make compare-steppings``
