@@ -1,14 +1,12 @@
 Monocacy-MCC design review
 ==========================
 
-The plan was reviewed before design work by reviewers who had no part in it and
-were given only the requirements and the plan. Each hunted one kind of failure:
-ordinary operation, limits with errors and mode changes, or budgets. A fault
-counted only when it was shown with a failing case worked through the plan step
-by step. Every case below was fixed in the plan, and the *Monocacy-MCC
-specification* and the *Monocacy-MCC interface* carry the fixes. Cases 15 and 16
-were added after the first round. Cases 17 and 18 come from the pipeline model
-and case 19 from the bench.
+The design review of the plan looked for three kinds of failure: in ordinary
+operation, at the limits (with errors and mode changes), and against the
+budgets. Each case below is a failing case worked through the plan, and each was
+fixed in the plan. The *Monocacy-MCC specification* and the *Monocacy-MCC
+interface* carry the fixes. Cases 15 and 16 were added later. Cases 17 and 18
+come from the pipeline model and case 19 from the bench.
 
 A bench run named below is one of the runs of the top-level testbench, and
 ``make model`` runs the two Murphi models.
@@ -213,12 +211,21 @@ A bench run named below is one of the runs of the top-level testbench, and
      - the bench's ``config`` run (defaults after a ``rst_n`` that ends at
        several phases of ``ref_clk``, with the toggle at either value)
 
-Answers from the runs
----------------------
+Answers from runs and tests
+---------------------------
 
-The rows whose "covered by" names a run are answered here, each with the run
-that gave the figure (records in ``runs/``). The top's figures are those of
-its signed-off layout (run mcc_top-05, commit a8626fd).
+Every case is answered here with the run or test that gave the result. The
+bench and the models were run at commit ab35f60. There ``make bench`` passed all
+twelve runs of the design file in Verilator, and ``make model`` passed both
+Murphi models, the message model with 1,289,804 states and the pipeline model
+with 515,376. A bench run is named by its plusargs (``+test=merge +seed=2``),
+and the bench binary runs one of them alone. The assertions named below are
+compiled into every bench run, which fails on any of them. The models are small
+(two cores or slices and two entries), so they check the rules and not the
+sizes. Where a row says that a copy of a model failed, the copy had the
+constants that the model's own comments name, and it stopped on the assertion
+given. The top's figures are those of its signed-off layout (run mcc_top-05,
+commit a8626fd), with records in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +233,101 @@ its signed-off layout (run mcc_top-05, commit a8626fd).
 
    * - case
      - result
-     - run
+     - run or test
+   * - 1
+     - Passed. The ``merge`` run sends a partner after the first copy's entry
+       has timed out and issued, which made a second fetch (the lone copy
+       issued 78 cycles after acceptance, timeout 4). It then sends a partner
+       in each cycle from 14 cycles before the entry issues to one cycle after:
+       9 merged and 7 took a fetch of their own, and every copy was written in
+       full, with the row, byte mask and data of each fill write checked. The
+       assertion ``no_merge_into_issue`` (``rtl/mcc_pending.sv``) held in every
+       run. The pipeline model passed, its invariant "every placed lookup sits
+       in exactly one entry" included, and the message model's cover "a late
+       partner gathers beside the issued entry of its key" was hit 56,864
+       times.
+     - bench ``merge`` (``+test=merge +seed=2``), ``make model``
+   * - 2
+     - Passed. The ``merge`` run merges a 256-byte and a 2048-byte copy in both
+       orders, and eight copies of 256 to 2048 bytes in one cycle. Each tile
+       made one fetch of 64 beats, and every fill write had the row, byte mask
+       and data of its own copy. A row past a copy's end would start no
+       outstanding copy in the reference model and fail the run. The message
+       model passed with partners of 4 and 1 bytes at different offsets. Its
+       cover "a merged fetch is longer than one of its copies" was hit 34,688
+       times, and its assertions "byte outside the copy written" and "last beat
+       before the copy's own beats" held.
+     - bench ``merge`` (``+test=merge +seed=2``), ``make model``
+   * - 3
+     - Passed. The ``table_full`` run sends 48 copies (six for each core, each
+       naming a partner that never asks for its tile) once with ``ref_rst_n``
+       held and once with ``ref_clk`` stopped 100 cycles before. Both times the
+       first copy of every core was requested within 40 cycles of its
+       acceptance. With the time base running and a timeout of 200 periods,
+       the full table forced out at least 16 of 32 lone copies within 600
+       cycles, as the run requires. The message model passed rumur's deadlock
+       check (``--deadlock-detection stuck``) from start states with the time
+       base stopped and running, and its cover "a lookup waits on a full table"
+       was hit 72,400 times.
+     - bench ``table_full`` (``+test=table_full +seed=5``), ``make model``
+   * - 4
+     - Passed. The ``reset_core`` run asserts ``rst_n`` alone at every cycle
+       offset of a merged transfer near its request (+8), last beat (+91) and
+       last write (+166), at every fourth offset between them, and at six
+       points of random traffic. After each reset every core presents a
+       descriptor in the first cycle after the reset window, and a
+       configuration packet arrives. The core and L2 agents fail a run if any
+       ready, fill, done, request or credit output is high inside the window,
+       or if a descriptor presented across the reset is not accepted within
+       three cycles of its end. The testbench compares ``pt_out`` with
+       ``pt_in`` of two edges earlier at every edge of every run, resets
+       included. The ``reset_both`` run passed six overlaps of both resets in
+       random traffic.
+     - bench ``reset_core`` (``+test=reset_core +seed=8``) and
+       ``reset_both`` (``+test=reset_both +seed=10``)
+   * - 5
+     - Passed. In the ``merge`` run core 5 sends a last copy of phase 3 whose
+       tile is held back for 200 cycles, a second last copy of phase 3 and then
+       one of phase 0. The reference model fails a run if a core has another
+       descriptor accepted while one waits for the done of its phase, if a done
+       comes for a phase with no complete barrier, or if a complete barrier has
+       no done within 64 cycles. The assertion "phase N enqueued while blocked"
+       (``rtl/mcc_phase_count.sv``) held in every run. The message model
+       passed, with its cover "a descriptor is held for a phase in use" hit
+       3,144 times.
+     - bench ``merge`` (``+test=merge +seed=2``), ``make model``
+   * - 6
+     - Passed. The ``workload`` run gave ``l2_beats_per_kcycle`` 2000.0
+       against the limit of 1900. The assertion ``one_channel``
+       (``rtl/mcc_xbar_tap.sv``), that at most one channel matches a slice's
+       record, held in every run. The reference model fails any fetch sent to
+       a port that had 8 or more beats outstanding above the other over the 16
+       edges before, and none did. Both models' invariant "a slice is the
+       destination of at most one fetch in flight" held.
+     - bench ``workload`` (``+test=workload +seed=1``), every bench run,
+       ``make model``
+   * - 7
+     - Passed. In the ``broadcast`` run a tile for all eight cores, sent among
+       unicast streams of cores 1, 3 and 6, was requested 256 cycles after its
+       last copy was accepted in each of three rounds (the run's bound is 600).
+       With every slice holding two landed tiles and reopening one at a time,
+       the broadcast was requested 56 cycles after the last core got its
+       credits back, and none of the 16 unicast copies accepted after it went
+       first. The pipeline model passed its liveness "the table can always
+       drain" and its assertion "oldest ready entry overtaken on its slices",
+       which allows no overtaking, and its cover "a broadcast entry is ready
+       and blocked" was hit 175,536 times.
+     - bench ``broadcast`` (``+test=broadcast +seed=7``), ``make model``
+   * - 8
+     - Passed. In the ``merge`` run core 6 asks twice for one tile and core 7
+       once after them. The tile made two fetches, the first within 40 cycles
+       of core 7's acceptance, and core 7's copy was written once (a second
+       landing would start no outstanding copy and fail the run). The pipeline
+       model passed with its invariant "every placed lookup sits in exactly one
+       entry", and its cover "two gathering entries share a key" was hit 60,048
+       times. The message model's cover "one core holds two entries for one
+       key" was hit 768 times.
+     - bench ``merge`` (``+test=merge +seed=2``), ``make model``
    * - 9
      - The return path meets timing with room at every stage. Worst setup
        slack at SS, placed (placement parasitics, ideal clocks) and routed
@@ -248,6 +349,14 @@ its signed-off layout (run mcc_top-05, commit a8626fd).
        block, +9.2 ps, is the loop's branch into ``u_lookup_arb.after_last_q``.
        The design uses no SLVT cell (0% at both levels).
      - ``make review-paths``, ``make checks`` on run mcc_top-05
+   * - 10
+     - Passed. The ``workload`` run gave the three figures over their stated
+       windows: ``l2_beats_per_kcycle`` 2000.0 (pairs streaming 2048-byte
+       tiles at an L2 latency of 40, over the middle three quarters of 6,144
+       beats), ``lookups_per_kcycle`` 1000.0 (acceptances 32 to 96 of a burst
+       of 128 lookups) and ``slice_beats_per_kcycle`` 1000.0 (one 64-beat tile
+       back to back). The top's limits set their goals at 1900, 950 and 950.
+     - bench ``workload`` (``+test=workload +seed=1``)
    * - 11
      - The spine's densest section outside the table (x = 198 um) is crossed
        by 1,375 nets, 51% of its 1,530 M4 and 1,147 M6 tracks (run
@@ -279,3 +388,56 @@ its signed-off layout (run mcc_top-05, commit a8626fd).
        east pins 48.492 um further west at the same pitch (0.192 um), every
        slice in place, and no cell, pin or wire in the strip.
      - mcc_top-b-01, ``make compare-steppings``
+   * - 15
+     - Passed. The ``reset_core`` run resets the block twice while L2 still
+       owes beats of a merged 64-beat fetch (after 10 and after 40 of them
+       have returned). The L2 agents drop what they owe, the first fetch after
+       the reset took the same tag and port, and its beats reached only its own
+       copies. After every reset of every run the L2 agents require all six
+       return credits within 12 cycles of the window, and the core agents hand
+       out their initial fill credits again. The message model passed with the
+       L2 agents dropping their beats at reset, and a copy with
+       ``L2_DROPS_BEATS_AT_RESET`` false failed on "tag outstanding twice".
+     - bench ``reset_core`` (``+test=reset_core +seed=8``), ``make model``
+   * - 16
+     - Passed. In the ``config`` run core 4 has merging disabled and asks for
+       a tile before and then after core 5, which names it as a partner. Each
+       order made two fetches, each requested within 40 cycles of its copy's
+       acceptance against a timeout of 100 periods. The assertion
+       ``ready_matches_state`` (``rtl/mcc_pending.sv``) held in every run. The
+       pipeline model, which toggles ``merge_enable`` of one core at any time,
+       passed with its invariant "a no-merge entry holds only its own core",
+       and its cover "a no-merge entry waits to issue" was hit 24,840 times.
+     - bench ``config`` (``+test=config +seed=4``), ``make model``
+   * - 17
+     - Passed. In the ``broadcast`` run the broadcast waits for slices that
+       reopen one at a time (case 7), and no later copy was requested before
+       it. A further part checks that only the oldest blocked entry keeps
+       others off its slices: with slice 0 busy and two entries waiting for
+       it, a unicast copy for idle slice 1 was requested within 40 cycles, and
+       the fetches carried the tags that the run expects. The pipeline model
+       passed with the whole-mask rule, and a copy with ``RESERVE_WHOLE_MASK``
+       false and ``OVERTAKE_LIMIT`` 2 failed on "oldest ready entry overtaken
+       on its slices".
+     - bench ``broadcast`` (``+test=broadcast +seed=7``), ``make model``
+   * - 18
+     - Passed. In the ``table_full`` run cores 0 and 5 in turn wait on a full
+       table while the other seven cores press with unicast copies for 1500
+       cycles. Each waiting copy was requested 34 cycles after its acceptance
+       (the run's bound is 72), before any of the pressing copies. With the
+       oldest entry ready but blocked on its slice, the waiting copy was
+       requested 8 cycles after the beat that freed an entry. The assertion
+       ``grant_held`` (``rtl/mcc_lookup_arb.sv``) held in every run. The
+       pipeline model passed, and a copy with ``HOLD_GRANT`` false and
+       ``PASS_LIMIT`` 2 failed on "waiting lookup passed by another slice".
+     - bench ``table_full`` (``+test=table_full +seed=5``), ``make model``
+   * - 19
+     - Passed. The ``config`` run sets timeouts of 40 to 43 with merging off,
+       then ends a ``rst_n`` at four phases of ``ref_clk``, which the run
+       chooses so that the toggle is left at either value. Each time a lone
+       copy issued 319, 312, 325 and 318 cycles after acceptance, inside the
+       run's window of 300 to 336 cycles for the default timeout of 16, and a
+       pair merged. In the ``reset_both`` run a lone copy after both resets
+       issued after 324 cycles.
+     - bench ``config`` (``+test=config +seed=4``), ``reset_both``
+       (``+test=reset_both +seed=10``)
