@@ -150,3 +150,23 @@ causes and fixes.
      - n/a
      - n/a
      - boundary skew at most 14.9 ps at SS, 8.6 ps at FF (limit 30)
+   * - mcc_top-b-01 (stepping B)
+     - a0a4a5f
+     - mcc_top-b
+     - full sign-off, SIGNOFF PASS
+     - +16.6 slack
+     - 0
+     - +8.3 (FF)
+     - 8 gcell edges by 1 track; 0.1% of the die above 100%
+     - 0 router violations, DRC 0 (194 of 968 windows)
+     - 436.428 x 219.24 um, 48,506 cells
+   * - checks-03 (stepping B)
+     - 59840bf
+     - both
+     - make checks on mcc_slice-04 and mcc_top-b-01
+     - flat +5.3 slack (SS)
+     - 0
+     - flat +9.3 (FF)
+     - n/a
+     - n/a
+     - boundary skew at most 22.8 ps at SS, 11.2 ps at FF (limit 30)

@@ -30,3 +30,19 @@ mcc_top,setup_slack_ns,0.017394
 mcc_top,synth_cells,26199
 mcc_top,timed_endpoints,44990
 mcc_top,wire_length_um,746491
+mcc_top-b,bench_l2_beats_per_kcycle,2000
+mcc_top-b,bench_lookups_per_kcycle,1000
+mcc_top-b,bench_slice_beats_per_kcycle,1000
+mcc_top-b,cell_area_um2,6672.6
+mcc_top-b,core_area_um2,94270.9
+mcc_top-b,die_area_um2,95682.5
+mcc_top-b,excepted_endpoints,8
+mcc_top-b,exceptions,6
+mcc_top-b,hold_slack_ns,0.008252
+mcc_top-b,max_delays_ns,11
+mcc_top-b,period_ns,1
+mcc_top-b,power_mw,128.944
+mcc_top-b,setup_slack_ns,0.016614
+mcc_top-b,synth_cells,26199
+mcc_top-b,timed_endpoints,44990
+mcc_top-b,wire_length_um,730056
