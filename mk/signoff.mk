@@ -5,6 +5,8 @@
 SIGNOFF_BUILD := build/signoff-run
 SIGNOFF_JOBS ?= 4
 SIGNOFF_STEPPINGS ?= a b
+# 1 for sign-off's release bars at every level
+SIGNOFF_RELEASE ?=
 
 # the strip and kept-pin comparison of the routed tops
 COMPARE_DEF = build/top/orfs/results/asap7/mcc_top/$(1)/6_final.def
@@ -14,6 +16,7 @@ COMPARE_ARGS = $(call COMPARE_DEF,a) $(call COMPARE_DEF,b) $(addprefix --lef ,$(
 .PHONY: signoff compare-steppings compare-steppings-bad
 signoff:
 	SIGNOFF_BUILD=$(SIGNOFF_BUILD) SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_STEPPINGS="$(SIGNOFF_STEPPINGS)" \
+	SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) \
 	MAKE="$(MAKE)" SLICE_TOML=$(SLICE_TOML) SLICE_SIGNOFF_OUT=$(SLICE_BUILD)/signoff \
 	TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS) COMPARE_ARGS="$(COMPARE_ARGS)" \
 	bash scripts/signoff_all.sh

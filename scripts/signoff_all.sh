@@ -11,14 +11,19 @@
 #   the project's own checks on each stepping
 #
 # Environment: SIGNOFF_BUILD, SIGNOFF_JOBS (threads for each sign-off run),
-# SIGNOFF_STEPPINGS, MAKE, SLICE_TOML, SLICE_SIGNOFF_OUT, TOP_SLICE_VIEWS,
-# COMPARE_ARGS (the comparison's command line after the script).
+# SIGNOFF_STEPPINGS, SIGNOFF_RELEASE (1 for sign-off's release bars), MAKE,
+# SLICE_TOML, SLICE_SIGNOFF_OUT, TOP_SLICE_VIEWS, COMPARE_ARGS (the
+# comparison's command line after the script).
 set -u -o pipefail
 
 build=${SIGNOFF_BUILD:?}
 jobs=${SIGNOFF_JOBS:-4}
 steppings=${SIGNOFF_STEPPINGS:-a b}
 make_cmd=${MAKE:-make}
+release=()
+if [ "${SIGNOFF_RELEASE:-}" = 1 ]; then
+    release=(--release)
+fi
 mkdir -p "$build"
 verdicts=$build/verdicts.txt
 : > "$verdicts"
@@ -62,7 +67,7 @@ step slice-build $make_cmd --no-print-directory slice-place slice-gds slice-view
 slice_pid=""
 if [ $slice_ok -eq 0 ]; then
     echo "== mcc_slice, in the background ($(date -u +%H:%M:%S))"
-    signoff run "$SLICE_TOML" --out "$SLICE_SIGNOFF_OUT" -j "$jobs" > "$build/mcc_slice.log" 2>&1 &
+    signoff run "$SLICE_TOML" "${release[@]}" --out "$SLICE_SIGNOFF_OUT" -j "$jobs" > "$build/mcc_slice.log" 2>&1 &
     slice_pid=$!
 else
     echo "mcc_slice: FAIL, not run without the slice" | tee -a "$verdicts"
@@ -110,7 +115,7 @@ for stepping in $steppings; do
         continue
     fi
     echo "== $name, in the background ($(date -u +%H:%M:%S))"
-    signoff run "$(toml_of "$stepping")" -D stepping="$stepping" -D slice_views="$TOP_SLICE_VIEWS" \
+    signoff run "$(toml_of "$stepping")" "${release[@]}" -D stepping="$stepping" -D slice_views="$TOP_SLICE_VIEWS" \
         --out "build/signoff/$name" -j "$jobs" > "$build/$name.log" 2>&1 &
     pids[$stepping]=$!
 done
@@ -141,7 +146,7 @@ for stepping in $steppings; do
     fi
 done
 
-echo "== verdicts ($(date -u +%H:%M:%S))"
+echo "== verdicts ($(date -u +%H:%M:%S))${release:+, with the release bars}"
 cat "$verdicts"
 failed=$(grep -c -v -e ": SIGNOFF PASS$" -e ": SIGNOFF OPEN$" -e ": done$" -e ": PASS" -e ": OPEN" "$verdicts")
 open=$(grep -c -e ": SIGNOFF OPEN$" -e ": OPEN" "$verdicts")
