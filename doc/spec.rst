@@ -947,7 +947,9 @@ is given in the stepping B run record.
 Stepping B's routed netlist differs from stepping A's only in buffers, sizes
 and scan order. Sign-off proves each final netlist equal to the same
 synthesized netlist (``equiv``) and to the RTL (``rtl``), so the two steppings
-are equal in function. A project script compares the two routed tops
+are equal in function. ``make top-equiv`` proves each routed top equal to the
+RTL once more with the equivalence checker, with every slice compared at its
+pins and ``scan_en`` held low (about 35 s for either stepping). A project script compares the two routed tops
 (``make compare-steppings``, also run by ``make signoff``). It checks that
 every north, south and west pin lies at the same position and on the same
 layer, that every east pin lies at its stepping A position less the strip
