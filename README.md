@@ -11,14 +11,6 @@ and eight copies of a hardened slice (`mcc_slice`) with two SRAMs each.
 
 ![The routed top of stepping A: eight slices in two rows, the spine between them, the west strip with the L2 ports, and the empty east strip that stepping B cuts off](runs/mcc_top.png)
 
-![The routed top of stepping B, 48.492 um narrower, with the pt_in pins moved west with the edge](runs/mcc_top-b.png)
-
-![The routed slice, with its two SRAMs at the side edges](runs/mcc_slice.png)
-
-The pictures are of the layouts of runs mcc_top-05, mcc_top-b-01 and
-mcc_slice-04 (`make top-picture`, `make top-picture TOP_STEPPING=b`, `make
-slice-picture`).
-
 The block comes in two steppings. Stepping A (`mcc_top`, 484.92 x 219.24 um)
 is the full outline. Stepping B (`mcc_top-b`, 436.428 x 219.24 um) cuts off
 the east strip, which a neighbouring block takes, and moves only the `pt_in`
@@ -86,6 +78,16 @@ final DEFs to those of runs mcc_slice-04 and mcc_top-05 and gave
 recipe: the slice's report was written where the top did not read it (power,
 ir, levels), and that commit had no top row in `runs/signoff.csv` (record).
 Both were fixed before the run of both steppings.
+
+## Layouts
+
+The picture at the top is stepping A's routed top (run mcc_top-05). Below are
+stepping B's top (run mcc_top-b-01) and the slice (run mcc_slice-04), drawn by
+`make top-picture`, `make top-picture TOP_STEPPING=b` and `make slice-picture`.
+
+![The routed top of stepping B, 48.492 um narrower, with the pt_in pins moved west with the edge](runs/mcc_top-b.png)
+
+![The routed slice, with its two SRAMs at the side edges](runs/mcc_slice.png)
 
 ## Building and testing
 
