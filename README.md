@@ -18,9 +18,10 @@ pins with the edge. Both use the same RTL, synthesized netlist and hardened
 slice. Each level is signed off on its own: `mcc_slice` (run mcc_slice-04),
 `mcc_top` (run mcc_top-05) and `mcc_top-b` (run mcc_top-b-01) each end
 `SIGNOFF PASS` in both modes at every corner, and the project's own checks
-pass on both steppings (runs checks-02 and checks-03). The design counts as
-signed off once one `make signoff` from a clean checkout gives that for every
-level together; see "Sign-off from a clean checkout".
+pass on both steppings (runs checks-02 and checks-03). One `make signoff` from
+a clean checkout of commit 2592fa0 rebuilt every level of both steppings and
+gave `SIGNOFF PASS` on `mcc_slice`, `mcc_top` and `mcc_top-b` with every own
+check passing, so the design is signed off at that commit.
 
 ## Targets and results
 
@@ -52,13 +53,13 @@ routed netlists.
 | power | about 160 mW planned | 129.9 mW at TT (slice 13.5 mW, with its SRAMs at 2.5 mW each); *estimate* (SRAM view) | 128.9 mW at TT; *estimate* | a8626fd, mcc_top-05; 995ad5f, mcc_slice-04; a0a4a5f, mcc_top-b-01 |
 | placed cells | about 184,000 planned (a slice of 21,000) | 125,858 (top 49,698, slices 8 x 9,520) | 124,666 (top 48,506) | a8626fd, mcc_top-05; a0a4a5f, mcc_top-b-01 |
 | sign-off, level by level | SIGNOFF PASS at every level of both steppings | `mcc_slice` and `mcc_top` SIGNOFF PASS | `mcc_top-b` SIGNOFF PASS | 995ad5f, mcc_slice-04; a8626fd, mcc_top-05; a0a4a5f, mcc_top-b-01 |
-| `make signoff` from a clean checkout | every level of both steppings rebuilt and signed off in one run | not yet recorded (see below) | | |
+| `make signoff` from a clean checkout | every level of both steppings rebuilt and signed off in one run | `mcc_slice` and `mcc_top` SIGNOFF PASS, checks 7 of 7 | `mcc_top-b` SIGNOFF PASS, checks 7 of 7 | 2592fa0, 2 h 31 min |
 
 Sign-off's DRC draws a fifth of the top's 10 um windows in each run, with the
 command's default seed (no `--seed` was given): 216 of 1,078 in stepping A
 (run mcc_top-05) and 194 of 968 in stepping B (run mcc_top-b-01), each with 0
 violations in the windows drawn. The other windows of either stepping were not checked, so the
-top is not called DRC clean beyond them. The slice's DRC covers its whole die.
+top is not called DRC clean beyond them. The slice's DRC likewise ran on 36 of its 70 windows, so the slice is not called DRC clean beyond them either.
 
 The RTL is frozen at commit 710efd6 (see the specification, "RTL freeze");
 later RTL changes name the report, review or failing test behind them.
@@ -67,9 +68,28 @@ later RTL changes name the report, review or failing test behind them.
 
 `make signoff` rebuilds the slice and both tops from the checkout, proves each
 top equal to its RTL, compares the steppings, signs off `mcc_slice`, `mcc_top`
-and `mcc_top-b`, and runs the project's checks on each stepping. Its verdicts
-for both steppings are recorded here once a run from a clean checkout has
-ended.
+and `mcc_top-b`, and runs the project's checks on each stepping. It ran from a
+clean checkout of commit 2592fa0 (2 hours 31 minutes, 6 sign-off threads for
+each run, the two tops side by side). Every final DEF came out byte-identical
+to those of runs mcc_slice-04, mcc_top-05 and mcc_top-b-01, and it printed
+(`runs/signoff-clean-2592fa0.txt`):
+
+```
+mcc_slice: SIGNOFF PASS
+mcc_top: SIGNOFF PASS
+mcc_top-b: SIGNOFF PASS
+checks-a: PASS, 7 passed, 0 failed, 0 open
+checks-b: PASS, 7 passed, 0 failed, 0 open
+make signoff: SIGNED OFF, every level SIGNOFF PASS and every check passed
+```
+
+Main figures of that run: slice setup +86.4 ps (SS), hold +7.2 ps (FF), IR
+0.28%, 13.5 mW; stepping A setup +17.4 ps, hold +10.9 ps, IR 1.92%, 129.9 mW;
+stepping B setup +16.6 ps, hold +8.3 ps, IR 1.92%, 128.9 mW. Both equivalence
+proofs and the stepping comparison passed, and the record check held every
+figure to `runs/signoff.csv`. The DRC deck ran on 216 of 1,078 windows
+(stepping A), 194 of 968 (stepping B) and 36 of the slice's 70, default seed. The release bars
+(`SIGNOFF_RELEASE=1`) were not used in this run.
 
 An earlier run, of stepping A alone, from a clean checkout of commit a8626fd
 (2 hours 37 minutes, 4 sign-off cores) rebuilt both levels with byte-identical
