@@ -254,7 +254,9 @@ Hand-off views
 --------------
 
 ``make handoff TOP_STEPPING=a`` and ``make handoff TOP_STEPPING=b`` build the
-views of each routed stepping into ``build/handoff/a`` and ``build/handoff/b``.
+views of each routed stepping into ``build/handoff/a`` and ``build/handoff/b``;
+``make signoff`` builds both once the tops are routed, checks them, and
+rebuilds the pin-move table below from their pin orders.
 Each timing view is written in a session with only its corner loaded, and from
 the SDC without its port driver, which would otherwise be counted into every
 arc.
@@ -274,7 +276,10 @@ arc.
    * - netlist
      - ``mcc_top.v`` and ``slice/mcc_slice.v``, final, with scan
    * - SPEF
-     - ``mcc_top.spef`` and ``slice/mcc_slice.spef``
+     - ``mcc_top_slow.spef``, ``_typical`` and ``_fast``, and the slice's in
+       ``slice/``; the kit's extraction rules hold one RC corner, so the three
+       are one extraction under each corner's name (also as ``mcc_top.spef``),
+       as sign-off's own extraction is at every corner
    * - SDC
      - ``mcc_top_MODE_CORNER.sdc`` for ``func`` and ``shift`` at ``slow``,
        ``typical`` and ``fast``

@@ -177,9 +177,13 @@ handoff:
 	rm -f $(HANDOFF)/views_*.sdc
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/mcc_top.v
 	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/mcc_top.spef
+	# the kit's extraction rules have one RC corner: each corner's SPEF is that
+	# one extraction, under the corner's name
+	for name in slow typical fast; do ln -f $(HANDOFF)/mcc_top.spef $(HANDOFF)/mcc_top_$$name.spef; done
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/mcc_top.gds
 	python3 scripts/pin_order.py $(TOP_RESULTS)/6_final.def $(HANDOFF)/mcc_top_pins.csv
 	cp $(TOP_SLICE_VIEWS)/mcc_slice.lef $(TOP_SLICE_VIEWS)/mcc_slice_*.lib $(TOP_SLICE_VIEWS)/mcc_slice_*.port_clock \
 		$(TOP_SLICE_VIEWS)/mcc_slice.v $(TOP_SLICE_VIEWS)/mcc_slice.spef $(TOP_SLICE_VIEWS)/mcc_slice.gds $(HANDOFF)/slice/
+	for name in slow typical fast; do ln -f $(HANDOFF)/slice/mcc_slice.spef $(HANDOFF)/slice/mcc_slice_$$name.spef; done
 	ls $(HANDOFF) $(HANDOFF)/slice
 	$(MAKE) --no-print-directory handoff-check

@@ -7,6 +7,8 @@
 #   the top of each stepping, built and routed from the same slice views
 #   each routed top proved equal to the RTL
 #   the strip and kept-pin comparison of stepping B with stepping A
+#   the hand-off views of each stepping (make handoff, with its SDC check),
+#   and the table of pins moved between them, which must equal the committed one
 #   sign-off of each top, side by side, once the slice's report is there
 #   the project's own checks on each stepping
 #
@@ -98,6 +100,20 @@ if [ -n "${built[a]:-}" ] && [ -n "${built[b]:-}" ]; then
     step compare_steppings python3 scripts/compare_steppings.py $COMPARE_ARGS || true
 elif [[ " $steppings " == *" b "* ]]; then
     echo "compare_steppings: FAIL, not run without both tops" | tee -a "$verdicts"
+fi
+
+# the hand-off views of each stepping, read back in fresh sessions
+for stepping in $steppings; do
+    if [ -n "${built[$stepping]:-}" ]; then
+        step "handoff-$stepping" $make_cmd --no-print-directory TOP_STEPPING=$stepping handoff || true
+    else
+        echo "handoff-$stepping: FAIL, not run without the top" | tee -a "$verdicts"
+    fi
+done
+if [ -f build/handoff/a/mcc_top_pins.csv ] && [ -f build/handoff/b/mcc_top_pins.csv ]; then
+    step pin_moves bash -c "$make_cmd --no-print-directory pin-moves && git diff --exit-code doc/pin_moves.rst" || true
+elif [[ " $steppings " == *" b "* ]]; then
+    echo "pin_moves: FAIL, not run without both pin orders" | tee -a "$verdicts"
 fi
 
 if [ -n "$slice_pid" ]; then

@@ -146,7 +146,8 @@ Other targets:
 - `make review-paths`: worst setup slack of the merge loop and the return
   path's stages, placed and routed, for the review table.
 - `make signoff`: every level of both steppings from a clean checkout to GDS,
-  the equivalence of each top and the stepping comparison, sign-off of
+  the equivalence of each top and the stepping comparison, the hand-off views
+  of both steppings with their SDC check and the pin-move table, sign-off of
   `mcc_slice`, `mcc_top` and `mcc_top-b` (the two tops side by side), and the
   project's checks on each stepping, ending with one verdict line for each
   (`SIGNOFF_JOBS` threads for each sign-off run, 4 unless set).
@@ -185,6 +186,8 @@ which tool runs each step.
   and 194 of 968 (stepping B) in each run, with the command's default draw;
   the other windows were not checked.
 - Release 1.0 is not made: `make signoff` has not yet been run with sign-off's
-  release bars (`signoff run --release`), and `make signoff` does not build the
-  hand-off views (`make handoff`, run by hand for both steppings at commit
-  e3e4157, with its SDC check passing).
+  release bars (`signoff run --release`). It now builds and checks the
+  hand-off views of both steppings and rebuilds the pin-move table; those
+  steps have not yet run inside a clean-checkout `make signoff` (they were run
+  on their own on the layouts of runs mcc_top-05 and mcc_top-b-01, with the
+  SDC check passing).
