@@ -11,6 +11,13 @@ The port-level contract is the *Monocacy-MCC interface*, and the budgets and
 floorplan are in the *Monocacy-MCC specification*. This note collects what the
 chip around the block must provide, and what it receives.
 
+The figures here are those of release 1.0: ``make signoff SIGNOFF_RELEASE=1``
+from a clean checkout of commit fa3e2d8 (the release run), which rebuilt the
+layouts of runs mcc_slice-04, mcc_top-05 (stepping A) and mcc_top-b-01
+(stepping B) byte for byte, signed off every level with the release bars, and
+built and checked the hand-off views of both steppings. Where a figure names
+one of those runs, the release run gave the same figure on the same layout.
+
 What the neighbours must do
 ---------------------------
 
@@ -214,8 +221,8 @@ Clock
 from the mean clock arrival at the block's registers, so the chip's clock tree
 must clock the registers on the other side of each port at that time. The
 figures are the insertion delay from the ``clk`` pin, over the top's 8,379
-registers, as the hand-off SDCs give them (``make handoff``, commit e3e4157 on
-the layouts of runs mcc_top-05 and mcc_top-b-01). Early and late are the means
+registers, as the hand-off SDCs give them (``make handoff`` in the release
+run, commit fa3e2d8, on the layouts of runs mcc_top-05 and mcc_top-b-01). Early and late are the means
 with the 5% derate applied.
 
 .. list-table::
@@ -297,7 +304,7 @@ They hold for their own stepping and corner only. ``make handoff`` reads each
 stepping's views in a fresh session at SS and FF in each mode, with the kit's
 cells, the netlist, the SPEF and the SDC alone, and fails on a file that can't
 be read, a constraint that matches nothing or an unconstrained endpoint
-(``make handoff-check``). It gave, at commit e3e4157:
+(``make handoff-check``). It gave, in the release run (commit fa3e2d8):
 
 .. list-table::
    :header-rows: 1
@@ -338,12 +345,14 @@ What is an estimate
 - The SRAM model is typical only. Timing through the SRAMs at SS and FF is
   derated by 10% in place of 5%, and the SRAM share of the power figures comes
   from that view.
-- Sign-off's DRC ran the deck on 216 of the top's 1,078 windows in each run,
-  with the command's default draw. The other windows were not checked.
+- Sign-off's DRC ran the deck on 216 of stepping A's 1,078 windows, 194 of
+  stepping B's 968 and 36 of the slice's 70 in the release run, with the
+  command's default draw. The other windows were not checked.
 - The top is timed against the slice's timing views. Flat timing of the whole
   block with the slices' routed netlists (the project's own check) finds up to
   11 ps less setup slack at SS (+9.2 against +17.4 ps in stepping A, +5.3
-  against +16.6 ps in stepping B, runs checks-02 and checks-03), and the same
+  against +16.6 ps in stepping B, runs checks-02 and checks-03, and the same
+  in the release run), and the same
   hold at FF within 2 ps. Both are met.
 
 Stepping B

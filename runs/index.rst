@@ -170,3 +170,15 @@ causes and fixes.
      - n/a
      - n/a
      - boundary skew at most 22.8 ps at SS, 11.2 ps at FF (limit 30)
+   * - release-1.0 (clean checkout, release bars)
+     - fa3e2d8
+     - all: mcc_slice, mcc_top, mcc_top-b
+     - make signoff SIGNOFF_RELEASE=1 from a clean checkout: SIGNOFF PASS at
+       every level, own checks 7 of 7 on each stepping, hand-off views built
+       and checked (signoff-release-fa3e2d8.txt)
+     - slice +86.4, A +17.4, B +16.6 slack (SS)
+     - 0
+     - slice +7.2, A +10.9, B +8.3 (FF)
+     - layouts of mcc_slice-04, mcc_top-05, mcc_top-b-01, byte-identical
+     - 0 (36 of 70, 216 of 1,078, 194 of 968 windows)
+     - 6,123.6 / 106,314 / 95,682 um2

@@ -1,4 +1,4 @@
-# Monocacy-MCC
+# Monocacy-MCC 1.0
 
 Monocacy-MCC is the multicast copy-request coalescer of a GPU processing
 cluster. It takes tile-copy descriptors from eight cores, merges requests for
@@ -9,57 +9,73 @@ flop stages. It is built in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C): a top
 level (`mcc_top`) with a 16-entry pending table, two L2 ports and the crossbar,
 and eight copies of a hardened slice (`mcc_slice`) with two SRAMs each.
 
-![The routed top of stepping A: eight slices in two rows, the spine between them, the west strip with the L2 ports, and the empty east strip that stepping B cuts off](runs/mcc_top.png)
+<img src="runs/mcc_top.png" width="480" alt="The routed top of stepping A: eight slices in two rows, the spine between them, the west strip with the L2 ports, and the empty east strip that stepping B cuts off">
 
 The block comes in two steppings. Stepping A (`mcc_top`, 484.92 x 219.24 um)
 is the full outline. Stepping B (`mcc_top-b`, 436.428 x 219.24 um) cuts off
 the east strip, which a neighbouring block takes, and moves only the `pt_in`
 pins with the edge. Both use the same RTL, synthesized netlist and hardened
-slice. Each level is signed off on its own: `mcc_slice` (run mcc_slice-04),
-`mcc_top` (run mcc_top-05) and `mcc_top-b` (run mcc_top-b-01) each end
-`SIGNOFF PASS` in both modes at every corner, and the project's own checks
-pass on both steppings (runs checks-02 and checks-03). One `make signoff` from
-a clean checkout of commit 2592fa0 rebuilt every level of both steppings and
-gave `SIGNOFF PASS` on `mcc_slice`, `mcc_top` and `mcc_top-b` with every own
-check passing, so the design is signed off at that commit.
+slice.
+
+**Release 1.0.** `make signoff SIGNOFF_RELEASE=1` ran once from a clean
+checkout of commit fa3e2d8 with sign-off's release bars (`signoff run
+--release`) at every level: it rebuilt the slice and both tops, proved each
+top equal to its RTL, compared the steppings, built and checked the hand-off
+views of both, and ended `SIGNOFF PASS` on `mcc_slice`, `mcc_top` and
+`mcc_top-b`, with the project's own checks passing on both steppings, in
+2 hours 37 minutes. The design is signed off at that commit. The release
+commit, which records this run, changes only the README, the integration notes
+and `runs/`, so its build inputs are those of fa3e2d8.
+
+Closed: both steppings signed off with the release bars; hand-off views of
+both steppings built by `make handoff` and read back in fresh sessions; the
+integration notes (`doc/integration.rst`). Open (see "Open items"): one
+surviving mutant that no port-level test can see, the locked cell counts
+against the requirements' planned sizes, and sign-off's DRC, which draws a
+fifth of the windows at each level, so the rest of the die is not checked.
 
 ## Targets and results
 
-Figures marked *estimate* rest on the SRAM's timing and power view, which is
-typical only (sign-off times it with a 10% derate in place of 5% at every
-corner, and takes its power from that view), or on the slice's abstract and
-timing views at the top. Every top figure that crosses a slice rests on those
-views, apart from flat timing and the boundary skew, which read the slices'
-routed netlists.
+Every figure below comes from the release run, `make signoff
+SIGNOFF_RELEASE=1` from a clean checkout of commit fa3e2d8
+(`runs/signoff-release-fa3e2d8.txt`), which rebuilt the layouts of runs
+mcc_slice-04, mcc_top-05 and mcc_top-b-01 byte for byte; the last column names
+the part of that run that gave it. Figures marked *estimate* rest on the
+SRAM's timing and power view, which is typical only (sign-off times it with a
+10% derate in place of 5% at every corner, and takes its power from that
+view), or on the slice's abstract and timing views at the top. Every top
+figure that crosses a slice rests on those views, apart from flat timing and
+the boundary skew, which read the slices' routed netlists.
 
-| target | limit | stepping A | stepping B | commit, run |
+| target | limit | stepping A | stepping B | commit fa3e2d8, release run: from |
 |---|---|---|---|---|
-| clock, slice | 1.0 GHz at SS, 5% OCV, 30 ps setup and 8 ps hold uncertainty | setup +86.4 ps (SS), hold +7.2 ps (FF), both modes; *estimate* (SRAM view) | the same slice | 995ad5f, mcc_slice-04 |
-| clock, top | 1.0 GHz at SS | setup +17.4 ps (SS), hold +10.9 ps (FF), both modes; *estimate* (slice views) | setup +16.6 ps (SS), hold +8.3 ps (FF), both modes; *estimate* (slice views) | a8626fd, mcc_top-05; a0a4a5f, mcc_top-b-01 |
-| flat timing across the hierarchy | no negative slack, both modes, SS and FF | setup +9.2 ps (SS), hold +9.3 ps (FF); *estimate* inside the slices (SRAM view) | setup +5.3 ps (SS), hold +9.3 ps (FF); *estimate* inside the slices (SRAM view) | a8626fd, checks-02; a0a4a5f, checks-03 |
-| clock skew at slice boundaries | port registers on both sides within 30 ps | at most 14.9 ps (SS), 8.6 ps (FF) | at most 22.8 ps (SS), 11.2 ps (FF) | a8626fd, checks-02; a0a4a5f, checks-03 |
-| port budgets | core 400 ps, L2 550 ps, pass-through 500 ps, scan 2.5 ns | sign-off's sdc check passes at both levels | sign-off's sdc check passes | a8626fd, mcc_top-05; 995ad5f, mcc_slice-04; a0a4a5f, mcc_top-b-01 |
-| L2 return beats | at least 1900 per kcycle | 2000 | 2000 (same RTL) | a8626fd, mcc_top-05 (bench) |
-| lookups | at least 950 per kcycle | 1000 | 1000 (same RTL) | a8626fd, mcc_top-05 (bench) |
-| beats into one slice | at least 950 per kcycle | 1000 | 1000 (same RTL) | a8626fd, mcc_top-05 (bench) |
-| full scan | every flop on a chain, each chain shifts | 24 chains (8 top, 2 per slice), all shift in simulation | 24 chains, all shift in simulation | a8626fd, checks-02; a0a4a5f, checks-03 |
-| return latency | at most 6 cycles | 6 (5 for column 0), by RTL assertion in every bench run | same RTL | d7fcae3 |
-| pass-through latency | exactly 2 cycles, also through reset | 2, checked by the bench and an RTL assertion | 2 (same RTL; two flop stages in the layout) | d7fcae3 |
-| outline | slice at most 6,124 um2, top at most 106,314 um2 (stepping B at most 95,682.5 um2, its own goal) | slice 6,123.6 um2; top 106,314 um2 | 95,682 um2 | 995ad5f, mcc_slice-04; a8626fd, mcc_top-05; a0a4a5f, mcc_top-b-01 |
-| slice utilization | 50% at RTL freeze | 49.3% (cells over core less SRAMs) | the same slice | a8626fd, checks-02 |
-| channels between slices | at most 12 um, no cells | 10.37 um, no cells | 10.37 um, no cells | a8626fd, checks-02; a0a4a5f, checks-03 |
-| SLVT share | at most 25% at each level | 0% at both levels | 0% | a8626fd, checks-02; a0a4a5f, checks-03 |
-| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.28%; top 1.92% (VSS), 1.62% (VDD); *estimate* (slice power from the SRAM view) | top 1.92% (VSS), 1.62% (VDD); *estimate* | 995ad5f, mcc_slice-04; a8626fd, mcc_top-05; a0a4a5f, mcc_top-b-01 |
-| power | about 160 mW planned | 129.9 mW at TT (slice 13.5 mW, with its SRAMs at 2.5 mW each); *estimate* (SRAM view) | 128.9 mW at TT; *estimate* | a8626fd, mcc_top-05; 995ad5f, mcc_slice-04; a0a4a5f, mcc_top-b-01 |
-| placed cells | about 184,000 planned (a slice of 21,000) | 125,858 (top 49,698, slices 8 x 9,520) | 124,666 (top 48,506) | a8626fd, mcc_top-05; a0a4a5f, mcc_top-b-01 |
-| sign-off, level by level | SIGNOFF PASS at every level of both steppings | `mcc_slice` and `mcc_top` SIGNOFF PASS | `mcc_top-b` SIGNOFF PASS | 995ad5f, mcc_slice-04; a8626fd, mcc_top-05; a0a4a5f, mcc_top-b-01 |
-| `make signoff` from a clean checkout | every level of both steppings rebuilt and signed off in one run | `mcc_slice` and `mcc_top` SIGNOFF PASS, checks 7 of 7 | `mcc_top-b` SIGNOFF PASS, checks 7 of 7 | 2592fa0, 2 h 31 min |
+| clock, slice | 1.0 GHz at SS, 5% OCV, 30 ps setup and 8 ps hold uncertainty | setup +86.4 ps (SS), hold +7.2 ps (FF), both modes; *estimate* (SRAM view) | the same slice | `mcc_slice` sign-off (layout of run mcc_slice-04) |
+| clock, top | 1.0 GHz at SS | setup +17.4 ps (SS), hold +10.9 ps (FF), both modes; *estimate* (slice views) | setup +16.6 ps (SS), hold +8.3 ps (FF), both modes; *estimate* (slice views) | `mcc_top` and `mcc_top-b` sign-off (layouts of runs mcc_top-05, mcc_top-b-01) |
+| flat timing across the hierarchy | no negative slack, both modes, SS and FF | setup +9.2 ps (SS), hold +9.3 ps (FF); *estimate* inside the slices (SRAM view) | setup +5.3 ps (SS), hold +9.3 ps (FF); *estimate* inside the slices (SRAM view) | checks-a, checks-b (flat_timing) |
+| clock skew at slice boundaries | port registers on both sides within 30 ps | at most 14.9 ps (SS), 8.6 ps (FF) | at most 22.8 ps (SS), 11.2 ps (FF) | checks-a, checks-b (clock_report) |
+| port budgets | core 400 ps, L2 550 ps, pass-through 500 ps, scan 2.5 ns | sign-off's sdc check passes at both levels | sign-off's sdc check passes | sign-off at every level |
+| L2 return beats | at least 1900 per kcycle | 2000 | 2000 (same RTL) | bench, in each sign-off |
+| lookups | at least 950 per kcycle | 1000 | 1000 (same RTL) | bench, in each sign-off |
+| beats into one slice | at least 950 per kcycle | 1000 | 1000 (same RTL) | bench, in each sign-off |
+| full scan | every flop on a chain, each chain shifts | 24 chains (8 top, 2 per slice), all shift in simulation | 24 chains, all shift in simulation | checks-a, checks-b (scan_shift_sim) |
+| return latency | at most 6 cycles | 6 (5 for column 0), by RTL assertion in every bench run | same RTL | bench, in each sign-off |
+| pass-through latency | exactly 2 cycles, also through reset | 2, checked by the bench and an RTL assertion | 2 (same RTL; two flop stages in the layout) | bench, in each sign-off |
+| outline | slice at most 6,124 um2, top at most 106,314 um2 (stepping B at most 95,682.5 um2, its own goal) | slice 6,123.6 um2; top 106,314 um2 | 95,682 um2 | goals, in each sign-off |
+| slice utilization | 50% at RTL freeze | 49.3% (cells over core less SRAMs) | the same slice | checks-a (utilization) |
+| channels between slices | at most 12 um, no cells | 10.37 um, no cells | 10.37 um, no cells | checks-a, checks-b (check_channels) |
+| SLVT share | at most 25% at each level | 0% at both levels | 0% | checks-a, checks-b (check_slvt) |
+| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.28%; top 1.92% (VSS), 1.62% (VDD); *estimate* (slice power from the SRAM view) | top 1.92% (VSS), 1.62% (VDD); *estimate* | ir, in each sign-off |
+| power | about 160 mW planned | 129.9 mW at TT (slice 13.5 mW, with its SRAMs at 2.5 mW each); *estimate* (SRAM view) | 128.9 mW at TT; *estimate* | power, in each sign-off |
+| placed cells | about 184,000 planned (a slice of 21,000) | 125,858 (top 49,698, slices 8 x 9,520) | 124,666 (top 48,506) | placement, in each sign-off |
+| sign-off, level by level | SIGNOFF PASS at every level of both steppings, release bars | `mcc_slice` and `mcc_top` SIGNOFF PASS | `mcc_top-b` SIGNOFF PASS | each sign-off, `--release` |
+| `make signoff` from a clean checkout | every level of both steppings rebuilt and signed off in one run | `mcc_slice` and `mcc_top` SIGNOFF PASS, checks 7 of 7 | `mcc_top-b` SIGNOFF PASS, checks 7 of 7 | the whole run, 2 h 37 min |
 
 Sign-off's DRC draws a fifth of the top's 10 um windows in each run, with the
-command's default seed (no `--seed` was given): 216 of 1,078 in stepping A
-(run mcc_top-05) and 194 of 968 in stepping B (run mcc_top-b-01), each with 0
-violations in the windows drawn. The other windows of either stepping were not checked, so the
-top is not called DRC clean beyond them. The slice's DRC likewise ran on 36 of its 70 windows, so the slice is not called DRC clean beyond them either.
+command's default seed (no `--seed` was given): 216 of 1,078 in stepping A and
+194 of 968 in stepping B, each with 0 violations in the windows drawn. The
+other windows of either stepping were not checked, so the top is not called DRC
+clean beyond them. The slice's DRC likewise ran on 36 of its 70 windows, so the
+slice is not called DRC clean beyond them either.
 
 The RTL is frozen at commit 710efd6 (see the specification, "RTL freeze");
 later RTL changes name the report, review or failing test behind them.
@@ -67,12 +83,12 @@ later RTL changes name the report, review or failing test behind them.
 ## Sign-off from a clean checkout
 
 `make signoff` rebuilds the slice and both tops from the checkout, proves each
-top equal to its RTL, compares the steppings, signs off `mcc_slice`, `mcc_top`
-and `mcc_top-b`, and runs the project's checks on each stepping. It ran from a
-clean checkout of commit 2592fa0 (2 hours 31 minutes, 6 sign-off threads for
-each run, the two tops side by side). Every final DEF came out byte-identical
-to those of runs mcc_slice-04, mcc_top-05 and mcc_top-b-01, and it printed
-(`runs/signoff-clean-2592fa0.txt`):
+top equal to its RTL, compares the steppings, builds and checks the hand-off
+views of both steppings and rebuilds the pin-move table from them, signs off
+`mcc_slice`, `mcc_top` and `mcc_top-b`, and runs the project's checks on each
+stepping; `SIGNOFF_RELEASE=1` gives every sign-off run the release bars. The
+release run, from a clean checkout of commit fa3e2d8 (2 hours 36 minutes 53
+seconds, 6 sign-off threads for each run, the two tops side by side), printed (`runs/signoff-release-fa3e2d8.txt`):
 
 ```
 mcc_slice: SIGNOFF PASS
@@ -83,21 +99,25 @@ checks-b: PASS, 7 passed, 0 failed, 0 open
 make signoff: SIGNED OFF, every level SIGNOFF PASS and every check passed
 ```
 
-Main figures of that run: slice setup +86.4 ps (SS), hold +7.2 ps (FF), IR
-0.28%, 13.5 mW; stepping A setup +17.4 ps, hold +10.9 ps, IR 1.92%, 129.9 mW;
-stepping B setup +16.6 ps, hold +8.3 ps, IR 1.92%, 128.9 mW. Both equivalence
-proofs and the stepping comparison passed, and the record check held every
-figure to `runs/signoff.csv`. The DRC deck ran on 216 of 1,078 windows
-(stepping A), 194 of 968 (stepping B) and 36 of the slice's 70, default seed. The release bars
-(`SIGNOFF_RELEASE=1`) were not used in this run.
+Each sign-off report says `"release": true` with no check left out; the levels
+passed 29 (slice) and 30 (each top) checks, the rest not applicable (frozen,
+antenna, rebuilt, faults, and levels at the slice). Both equivalence proofs,
+the stepping comparison, the hand-off check (every mode at SS and FF on both
+steppings) and the pin-move table (equal to the committed one) passed. The
+final DEFs came out byte-identical to those of the previous clean run, of
+commit 2592fa0 (2 hours 31 minutes, without the release bars and without the
+hand-off steps, the same verdicts; `runs/signoff-clean-2592fa0.txt`).
 
-An earlier run, of stepping A alone, from a clean checkout of commit a8626fd
-(2 hours 37 minutes, 4 sign-off cores) rebuilt both levels with byte-identical
-final DEFs to those of runs mcc_slice-04 and mcc_top-05 and gave
-`mcc_slice: SIGNOFF PASS` and the checks passing, but `mcc_top` failed on the
-recipe: the slice's report was written where the top did not read it (power,
-ir, levels), and that commit had no top row in `runs/signoff.csv` (record).
-Both were fixed before the run of both steppings.
+## Hand-off
+
+`make handoff TOP_STEPPING=a` and `make handoff TOP_STEPPING=b` (both run by
+`make signoff`) write each stepping's merged GDS, LEF abstract, Liberty at SS,
+TT and FF, final netlist with scan, SPEF, SDC per mode and corner and pin
+order into `build/handoff/a` and `build/handoff/b`, with the slice's views in
+`slice/`; none of them is committed. The integration notes
+(`doc/integration.rst`) say how to read them: outline, pins, power feed
+points, clock insertion per corner, resets, port budgets, and what is an
+estimate.
 
 ## Layouts
 
@@ -174,20 +194,26 @@ which tool runs each step.
 
 ## Open items
 
-- Mutant survivor: `rtl/mcc_rotator.sv` line 93 (`reads_done_q`) changes only
-  fill bytes whose mask bit is clear, which the interface leaves undefined, so
-  no test at the ports can see it.
+- Mutant survivor: `rtl/mcc_rotator.sv` line 93, the copy start held at 1 in
+  the logic of `reads_done_q`. The rotator then reads one more buffer row on
+  a copy's last, spill-over write; that changes only fill bytes whose mask bit
+  is clear, which the interface leaves undefined, and a bench may not reach
+  inside the design, so no test at the ports can see it. Sign-off's mutant
+  bars pass with it (29 of 30 drawn caught at the top, 96.7%).
+- Mutant survivors in the slice's own draw: `rtl/mcc_desc_queue.sv` line 206
+  (mutants 11 and 98), a comparison of the slot read for the rotator held at
+  1. It changes the slot read only for slot numbers 20 to 31; a slice has 20
+  slots, and the top sends back on `beat_slot` only the numbers the slice gave
+  it on `lookup_slot`, so no input within the interface reaches them. The
+  slice's mutant bars pass with them (29 of 30 drawn caught, 19 of 20 in
+  control logic).
 - The locked limits plan the slice at 42,000 cells and the top at 32,000,
   where the requirements say 21,000 and 16,000; the lock is only an upper
   bound for the size check, so nothing fails. The slice is 9,520 placed cells
   and the top 49,698 (stepping A) or 48,506 (stepping B), and the
   specification's sizing says where they come from.
-- Sign-off's DRC runs its deck on 216 of the top's 1,078 windows (stepping A)
-  and 194 of 968 (stepping B) in each run, with the command's default draw;
-  the other windows were not checked.
-- Release 1.0 is not made: `make signoff` has not yet been run with sign-off's
-  release bars (`signoff run --release`). It now builds and checks the
-  hand-off views of both steppings and rebuilds the pin-move table; those
-  steps have not yet run inside a clean-checkout `make signoff` (they were run
-  on their own on the layouts of runs mcc_top-05 and mcc_top-b-01, with the
-  SDC check passing).
+- Sign-off's DRC runs its deck on 216 of the top's 1,078 windows (stepping A),
+  194 of 968 (stepping B) and 36 of the slice's 70 in each run, with the
+  command's default draw; the other windows were not checked.
+- The SRAM macro has a typical-only timing and power view: every figure that
+  rests on it is marked as an estimate above and in the integration notes.
