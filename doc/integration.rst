@@ -347,7 +347,9 @@ What is an estimate
   from that view.
 - Sign-off's DRC ran the deck on 216 of stepping A's 1,078 windows, 194 of
   stepping B's 968 and 36 of the slice's 70 in the release run, with the
-  command's default draw. The other windows were not checked.
+  command's default draw. Run drc-01 ran sign-off's DRC alone on the same
+  layouts with three other draws of the slice and two of each top, all with 0
+  violations. The windows that no draw took were not checked.
 - The top is timed against the slice's timing views. Flat timing of the whole
   block with the slices' routed netlists (the project's own check) finds up to
   11 ps less setup slack at SS (+9.2 against +17.4 ps in stepping A, +5.3

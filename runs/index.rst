@@ -182,3 +182,14 @@ causes and fixes.
      - layouts of mcc_slice-04, mcc_top-05, mcc_top-b-01, byte-identical
      - 0 (36 of 70, 216 of 1,078, 194 of 968 windows)
      - 6,123.6 / 106,314 / 95,682 um2
+   * - drc-01 (other DRC draws)
+     - fa3e2d8, 51de502
+     - all: mcc_slice, mcc_top, mcc_top-b
+     - sign-off's DRC alone, seeds 1 to 3 on the slice and 1 and 2 on each top
+       (drc-01-other-draws.rst)
+     - n/a
+     - n/a
+     - n/a
+     - layouts of the release run
+     - 0 in every draw (36 of 70, 216 of 1,078, 194 of 968 windows each)
+     - n/a

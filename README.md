@@ -73,9 +73,12 @@ the boundary skew, which read the slices' routed netlists.
 Sign-off's DRC draws a fifth of the top's 10 um windows in each run, with the
 command's default seed (no `--seed` was given): 216 of 1,078 in stepping A and
 194 of 968 in stepping B, each with 0 violations in the windows drawn. The
-other windows of either stepping were not checked, so the top is not called DRC
-clean beyond them. The slice's DRC likewise ran on 36 of its 70 windows, so the
-slice is not called DRC clean beyond them either.
+slice's DRC likewise ran on 36 of its 70 windows. After the release, sign-off's
+DRC alone ran again on the same layouts with other draws (run drc-01,
+`runs/drc-01-other-draws.rst`): seeds 1, 2 and 3 on the slice and seeds 1 and 2
+on each top, every draw with 0 violations. Sign-off does not report which
+windows two draws share, so the windows that no draw took were not checked,
+and no level is called DRC clean beyond the windows drawn.
 
 The RTL is frozen at commit 710efd6 (see the specification, "RTL freeze");
 later RTL changes name the report, review or failing test behind them.
@@ -213,7 +216,9 @@ which tool runs each step.
   and the top 49,698 (stepping A) or 48,506 (stepping B), and the
   specification's sizing says where they come from.
 - Sign-off's DRC runs its deck on 216 of the top's 1,078 windows (stepping A),
-  194 of 968 (stepping B) and 36 of the slice's 70 in each run, with the
-  command's default draw; the other windows were not checked.
+  194 of 968 (stepping B) and 36 of the slice's 70 in each run. The release run
+  used the default draw; run drc-01 added three other draws of the slice and
+  two of each top, all with 0 violations. The windows that no draw took were
+  not checked.
 - The SRAM macro has a typical-only timing and power view: every figure that
   rests on it is marked as an estimate above and in the integration notes.
