@@ -24,15 +24,18 @@ top equal to its RTL, compared the steppings, built and checked the hand-off
 views of both, and ended `SIGNOFF PASS` on `mcc_slice`, `mcc_top` and
 `mcc_top-b`, with the project's own checks passing on both steppings, in
 2 hours 37 minutes. The design is signed off at that commit. The release
-commit, which records this run, changes only the README, the integration notes
-and `runs/`, so its build inputs are those of fa3e2d8.
+commit, 51de502 (tag `v1.0`), records this run and changes only the README,
+the integration notes and `runs/`, so its build inputs are those of fa3e2d8;
+later commits add records and documents only.
 
 Closed: both steppings signed off with the release bars; hand-off views of
 both steppings built by `make handoff` and read back in fresh sessions; the
-integration notes (`doc/integration.rst`). Open (see "Open items"): one
-surviving mutant that no port-level test can see, the locked cell counts
-against the requirements' planned sizes, and sign-off's DRC, which draws a
-fifth of the windows at each level, so the rest of the die is not checked.
+integration notes (`doc/integration.rst`). Open (see "Open items"): mutant
+survivors at the top and in the slice that no test within the interface can
+see, the locked cell counts against the requirements' planned sizes, the
+SRAM's typical-only view behind the figures marked as estimates, and
+sign-off's DRC, which draws a fifth of the windows at each level, so the
+windows that no draw took are not checked.
 
 ## Targets and results
 
