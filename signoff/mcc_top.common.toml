@@ -1,15 +1,10 @@
-# mcc_top, both steppings: what signoff/mcc_top.toml (stepping A) and
-# signoff/mcc_top-b.toml (stepping B) share. Each of them sets the variables
-# stepping and slice_views, and the feed points of its own outline.
-design = "designs/mcc_top.json"
+# mcc_top, both steppings and both releases: what the sign-off configurations
+# of the tops share. Each of them names its design and files, sets the
+# variables stepping and slice_views, and includes the feed points of its outline
+# (signoff/mcc_top.feeds-a.toml or signoff/mcc_top.feeds-b.toml).
 # The clock check audits the registers at each of the top's 4,600 ports in
 # turn, about an hour in each mode.
 patience = 4
-
-[files]
-synth = "build/top/synth/mcc_top.v"
-def = "build/top/orfs/results/asap7/mcc_top/$stepping/6_final.def"
-gds = "build/top/orfs/results/asap7/mcc_top/$stepping/6_final.gds"
 
 [[mode]]
 name = "func"
