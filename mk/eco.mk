@@ -62,14 +62,14 @@ eco1-top-equiv: eco1-source
 	test -d $(ECO1_TOP_BUILD)/synth/stages || $(MAKE) --no-print-directory eco1-synth
 	$(MAKE) --no-print-directory top-equiv $(ECO1_OVERRIDES)
 
-# The release 1.0 top of stepping A against the patched RTL must fail, on the
-# timeout registers' reset value.
+# The release 1.0 top of stepping A against the patched RTL must fail with a
+# difference (sign-off names the four timeout registers for that layout).
 .PHONY: eco1-equiv-bad
 eco1-equiv-bad: eco1-source
 	test -d $(ECO1_TOP_BUILD)/synth/stages || $(MAKE) --no-print-directory eco1-synth
 	@! $(MAKE) --no-print-directory top-equiv TOP_STEPPING=a TOP_BUILD=$(ECO1_TOP_BUILD) TOP_RTL="$(ECO1_RTL)" \
 		TOP_EQUIV_WORK=$(ECO1_BUILD)/equiv_bad > $(ECO1_BUILD)/equiv_bad.log 2>&1
-	$(call CHECK_BAD,equivalence,$(ECO1_BUILD)/equiv_bad.log,u_cfg.timeout,the release 1.0 top against the patched RTL)
+	$(call CHECK_BAD,equivalence,$(ECO1_BUILD)/equiv_bad.log,Verdict: NOT-EQUIVALENT (exit 1),the release 1.0 top against the patched RTL)
 
 # hand-off views of the ECO'd top, and its pin order against release 1.0's
 .PHONY: eco1-handoff
@@ -115,3 +115,19 @@ eco1-bench-bad: eco1-source
 	$(call CHECK_BAD,eco1-bench-bad config,$(ECO1_BAD)/config.log,$(ECO1_BAD_LINE),timeout 16 after reset)
 	$(call CHECK_BAD,eco1-bench-bad reset_core,$(ECO1_BAD)/reset_core.log,$(ECO1_BAD_LINE),timeout 16 after rst_n)
 	$(call CHECK_BAD,eco1-bench-bad reset_both,$(ECO1_BAD)/reset_both.log,$(ECO1_BAD_LINE),timeout 16 after both resets)
+
+# Pictures of the changed area before and after the ECO, with the rerouted
+# nets' wires alone; the area and nets come from the ECO's list of changes.
+.PHONY: eco1-picture
+eco1-picture:
+	test -f $(ECO1_RESULTS)/eco1_changes.txt || (echo "eco1-picture: no ECO'd top of stepping $(TOP_STEPPING), run make eco1"; exit 1)
+	mkdir -p $(ECO1_BUILD)/picture
+	for release in 1.0:$(TOP_RESULTS) 1.1:$(ECO1_RESULTS); do \
+		QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_LEFS) $(abspath $(TOP_SLICE_LEF))" \
+		PICTURE_DEF=$${release#*:}/6_final.def PICTURE_RESOLUTION=0.06 \
+		PICTURE_NETS="$$(sed -n '/^nets rerouted/,$$p' $(ECO1_RESULTS)/eco1_changes.txt | sed -n 's/^  \([^ ]*\)$$/\1/p')" \
+		PICTURE_AREA="$$(sed -n 's/^changed area (um): //p' $(ECO1_RESULTS)/eco1_changes.txt)" PICTURE_PNG=$(ECO1_BUILD)/picture/eco1-$(TOP_STEPPING)-$${release%%:*}.png \
+		openroad -no_init -exit flow/mcc_top/eco1_picture.tcl > $(ECO1_BUILD)/picture/eco1-$(TOP_STEPPING)-$${release%%:*}.log 2>&1 \
+			|| { tail -5 $(ECO1_BUILD)/picture/eco1-$(TOP_STEPPING)-$${release%%:*}.log; exit 1; }; \
+	done
+	ls $(ECO1_BUILD)/picture/eco1-$(TOP_STEPPING)-*.png

@@ -1,12 +1,12 @@
 # ECO 1: timeout resets to 32 in place of 16, by rewiring cells of the routed top
 #
 # Bit 4 of both timeout registers resets to 1 and bit 5 to 0, and synthesis
-# gave each register bit its own reset gates. We swap the roles of bits 4 and 5:
-# the staging flop of bit 4, with its reset-to-one gates, takes bit 5 of the
-# write data, and the staging flop of bit 5 takes bit 4. The relay flops follow
-# their staging flops unchanged, and the loads of the two relay outputs are
-# exchanged. Scan connections stay where they are, so the chains are unchanged.
-# No cell is added, removed, resized or moved: only metal and vias change.
+# gave each register bit its own gates in front of its flop, which hold the
+# reset value. We exchange those gates between bits 4 and 5 of each register:
+# the gates of bit 5 now drive the flop of bit 4, with bit 4's inputs, and the
+# other way round. Every flop keeps its name, its bit and its loads, and the
+# scan connections stay, so the chains are unchanged. No cell is added,
+# removed, resized or moved: only metal and vias change.
 
 set start $::env(ECO_START)
 set out_dir $::env(ECO_OUT)
@@ -88,11 +88,7 @@ proc is_inverter {master} {
 }
 
 proc pin_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-proc is_scan_pin {iterm} {
-  return [expr {[[$iterm getMTerm] getName] in {SI SE}}]
+  return "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
 }
 
 # Source register and inversions behind a net, through buffers and inverters
@@ -154,67 +150,81 @@ proc private_cone {flop} {
   return $cone
 }
 
-# Cone pins that take a bit of the write data, by channel
-proc data_pins {flop bit} {
+# Register and bit behind a net, as {register bit polarity}, or an empty list
+# where the source is not one bit of a register
+proc bit_source {net} {
+  lassign [source_of $net] source inversions
+  if {![regexp {^(.*)\[([0-9]+)\](\$.*)?$} $source -> register bit]} {
+    return {}
+  }
+  return [list $register $bit [expr {$inversions % 2}]]
+}
+
+# Input pins of a flop's own gates that take bit BIT of a register from outside
+# them, by register and polarity
+proc bit_pins {flop bit} {
   set found [dict create]
-  foreach gate [private_cone $flop] {
+  set cone [private_cone $flop]
+  foreach gate $cone {
     foreach iterm [$gate getITerms] {
       if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
         continue
       }
-      lassign [source_of [$iterm getNet]] source inversions
-      if {[regexp "^u_l2_ret_(\[01\])\\.port_data_q\\\[$bit\\\]" $source -> channel]} {
-        if {[dict exists $found $channel]} {
-          fail "[$flop getName]: two cone pins take channel $channel bit $bit"
-        }
-        dict set found $channel [list $iterm [expr {$inversions % 2}]]
-      }
-    }
-  }
-  if {[dict size $found] != 2} {
-    fail "[$flop getName]: [dict size $found] cone pins take write data bit $bit"
-  }
-  return $found
-}
-
-# The net past a flop's output where its functional loads part from the scan
-# path, and the polarity of that net
-proc output_tap {flop} {
-  set net [[pin $flop QN] getNet]
-  set inversions 1
-  while {1} {
-    set all [loads $net]
-    if {[llength $all] == 1} {
-      set master [master_of [lindex $all 0]]
-      if {[is_buffer $master] || [is_inverter $master]} {
-        if {[is_inverter $master]} {
-          incr inversions
-        }
-        set net [[pin [[lindex $all 0] getInst] Y] getNet]
+      set from [driver [$iterm getNet]]
+      if {$from ne "" && [$from getInst] in $cone} {
         continue
       }
-    }
-    return [list $net [expr {$inversions % 2}]]
-  }
-}
-
-proc functional_loads {net} {
-  set found {}
-  foreach load [loads $net] {
-    if {![is_scan_pin $load]} {
-      lappend found $load
+      set source [bit_source [$iterm getNet]]
+      if {[llength $source] == 0 || [lindex $source 1] != $bit} {
+        continue
+      }
+      set key [list [lindex $source 0] [lindex $source 2]]
+      if {[dict exists $found $key]} {
+        fail "[plain_name $flop]: two of its pins take [lindex $key 0]\[$bit\]"
+      }
+      dict set found $key $iterm
     }
   }
   return $found
 }
 
 set touched {}
+set moved_cells {}
 proc move {iterm net} {
   set old [$iterm getNet]
   note "  [pin_name $iterm]: [$old getName] -> [$net getName]"
   lappend ::touched $old $net
+  lappend ::moved_cells [$iterm getInst]
   $iterm disconnect
   $iterm connect $net
+}
+
+# Exchange the gates in front of bits 4 and 5 of one register: the D pins
+# change places, and in each set of gates every input that took bit 4 of a
+# register takes bit 5 of it, and the other way round.
+proc exchange {flop4 flop5 sources} {
+  set pins4 [bit_pins $flop4 4]
+  set pins5 [bit_pins $flop5 5]
+  if {[lsort [dict keys $pins4]] ne [lsort [dict keys $pins5]]} {
+    fail "the gates of [plain_name $flop4] and [plain_name $flop5] take different bits or polarities"
+  }
+  set registers [lsort -unique [lmap key [dict keys $pins4] {lindex $key 0}]]
+  if {$registers ne [lsort $sources]} {
+    fail "the gates of [plain_name $flop4] take bits of $registers, not of $sources"
+  }
+  dict for {key pin4} $pins4 {
+    set pin5 [dict get $pins5 $key]
+    set net4 [$pin4 getNet]
+    set net5 [$pin5 getNet]
+    move $pin4 $net5
+    move $pin5 $net4
+  }
+  set d4 [pin $flop4 D]
+  set d5 [pin $flop5 D]
+  set net4 [$d4 getNet]
+  set net5 [$d5 getNet]
+  move $d4 $net5
+  move $d5 $net4
 }
 
 # The four flops
@@ -223,59 +233,14 @@ set staging5 [find_inst {u_cfg.timeout_q\[5\]*}]
 set relay4 [find_inst {u_cfg.timeout\[4\]*}]
 set relay5 [find_inst {u_cfg.timeout\[5\]*}]
 
-# Each relay flop must take its own staging flop's output
-foreach {relay staging} [list $relay4 $staging4 $relay5 $staging5] {
-  lassign [source_of [[pin $relay D] getNet]] source inversions
-  set cone [private_cone $relay]
-  set feeds 0
-  foreach gate $cone {
-    foreach iterm [$gate getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] eq [[pin $staging QN] getNet]} {
-        incr feeds
-      }
-    }
-  }
-  if {$feeds != 1} {
-    fail "[$relay getName] does not take [$staging getName] through its own gates"
-  }
-}
-
 global_route -start_incremental
 
-# Staging flops: exchange the write data bits between the two cones
-note "staging registers: write data bits 4 and 5 exchanged"
-set pins4 [data_pins $staging4 4]
-set pins5 [data_pins $staging5 5]
-foreach channel {0 1} {
-  lassign [dict get $pins4 $channel] pin4 polarity4
-  lassign [dict get $pins5 $channel] pin5 polarity5
-  if {$polarity4 != $polarity5} {
-    fail "channel $channel: bits 4 and 5 reach the cones with opposite polarity"
-  }
-  set net4 [$pin4 getNet]
-  set net5 [$pin5 getNet]
-  move $pin4 $net5
-  move $pin5 $net4
-}
-
-# Relay flops: exchange the functional loads of the two outputs
-note "relay registers: functional loads of bits 4 and 5 exchanged"
-lassign [output_tap $relay4] tap4 polarity4
-lassign [output_tap $relay5] tap5 polarity5
-if {$polarity4 != $polarity5} {
-  fail "the relay outputs of bits 4 and 5 part from the scan path with opposite polarity"
-}
-set loads4 [functional_loads $tap4]
-set loads5 [functional_loads $tap5]
-if {[llength $loads4] == 0 || [llength $loads5] == 0} {
-  fail "a relay output has no functional load"
-}
-foreach iterm $loads4 {
-  move $iterm $tap5
-}
-foreach iterm $loads5 {
-  move $iterm $tap4
-}
+# The staging flops' gates take the write data of both return channels and
+# hold the flop's own value; the relay flops' gates take the staging flop.
+note "staging register u_cfg.timeout_q: gates of bits 4 and 5 exchanged"
+exchange $staging4 $staging5 {u_cfg.timeout_q u_l2_ret_0.port_data_q u_l2_ret_1.port_data_q}
+note "relay register u_cfg.timeout: gates of bits 4 and 5 exchanged"
+exchange $relay4 $relay5 {u_cfg.timeout_q}
 
 # Reroute the touched nets alone
 set touched [lsort -unique $touched]
@@ -287,6 +252,22 @@ foreach net $touched {
     odb::dbWire_destroy $wire
   }
 }
+
+# the cells whose pins moved, with 4 um around them, for the picture
+set micron [[$block getTech] getDbUnitsPerMicron]
+set x0 1e9
+set y0 1e9
+set x1 -1e9
+set y1 -1e9
+foreach inst $moved_cells {
+  set box [$inst getBBox]
+  set x0 [expr {min($x0, [$box xMin] / double($micron) - 4)}]
+  set y0 [expr {min($y0, [$box yMin] / double($micron) - 4)}]
+  set x1 [expr {max($x1, [$box xMax] / double($micron) + 4)}]
+  set y1 [expr {max($y1, [$box yMax] / double($micron) + 4)}]
+}
+note [format "changed area (um): %.1f %.1f %.1f %.1f" $x0 $y0 $x1 $y1]
+
 global_route -end_incremental
 detailed_route -droute_end_iter 64 -verbose 1
 
