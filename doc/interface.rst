@@ -326,16 +326,26 @@ slice.
 
    * - register
      - data bits
-     - reset
+     - reset, release 1.0
+     - reset, release 1.1
      - meaning
    * - ``timeout``
      - 7:0
      - 16
+     - 32
      - gathering time of a pending entry, in ``ref_clk`` periods
    * - ``merge_enable``
      - 15:8
      - 0xFF
+     - 0xFF
      - bit *c* lets core *c*'s requests merge
+
+Release 1.1 resets ``timeout`` to 32, so that an entry that gathers before the
+first configuration packet waits up to 640 ns, and partners of a barrier that
+arrive up to about 30 ``ref_clk`` periods apart still merge before software has
+written the register. Both of its registers (the staging register and the copy
+toward the pending table) take the new value at reset. Nothing else differs
+between the two releases at the ports.
 
 Data bits 255:16 of a configuration packet are ignored. A packet accepted at
 edge *e* governs every lookup and every issue decision from the cycle after edge

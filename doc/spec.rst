@@ -213,6 +213,54 @@ two SRAM footprints (49.3% measured, 1,456 um2 of cells), which gives
 484.92 x 219.24 um in stepping A. After the freeze an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
 
+Releases
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - build inputs
+     - ``timeout`` reset
+     - ``merge_enable`` reset
+     - layouts
+   * - 1.0
+     - commit fa3e2d8
+     - 16
+     - 0xFF
+     - both steppings, built by the flow
+   * - 1.1
+     - release 1.0 and ECO 1
+     - 32
+     - 0xFF
+     - release 1.0's, with ECO 1 in metal
+
+Release 1.1 changes one thing: ``timeout`` resets to 32 ``ref_clk`` periods
+(*Monocacy-MCC interface*, "Configuration packets"). It is made as an ECO on
+the routed tops of release 1.0, so the RTL, testbench, constraints and flow
+scripts of release 1.0 stay as they are and make still rebuilds its layouts
+byte for byte. The RTL and testbench change is the patch ``eco/eco1.patch``,
+which make applies to a copy in ``build/eco1/src``. The slice does not change.
+
+We make the change in metal alone. Synthesis gave each bit of both timeout
+registers its own gates in front of its flop, and these gates hold the reset
+value. In the staging register, bit 4 (reset 1) has an OA332 that ORs the reset
+into each of its terms, and bit 5 (reset 0) an AO21 and an AO32 that gate each
+term with it. In the relay register, bit 4 has a NAND2 with the inverted reset
+and bit 5 a NOR2 with the reset. ECO 1 exchanges these gates between bits 4 and
+5 of each register. The gates of bit 5 now drive the D pin of bit 4's flop and
+take bit 4's inputs (the write data of both return channels and the flop's own
+output, or the staging flop), and the gates of bit 4 serve bit 5 in the same
+way. Every flop keeps its name, its bit, its loads and its scan connections.
+
+``flow/mcc_top/eco1.tcl`` finds the gates by tracing the netlist back from the
+four flops' D pins, keeps only gates that feed nothing but their own flop, and
+pairs each input that takes bit 4 of a register with the one that takes bit 5
+of it, at the same polarity. It stops if the two sets of gates do not pair up
+exactly. It then moves twelve pins, six for each register, and reroutes the ten
+nets whose pins changed. No cell is added, removed, resized or moved, and the
+scan chains are unchanged.
+
 Partition boundary
 ------------------
 

@@ -124,7 +124,7 @@ eco1-picture:
 	mkdir -p $(ECO1_BUILD)/picture
 	for release in 1.0:$(TOP_RESULTS) 1.1:$(ECO1_RESULTS); do \
 		QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_LEFS) $(abspath $(TOP_SLICE_LEF))" \
-		PICTURE_DEF=$${release#*:}/6_final.def PICTURE_RESOLUTION=0.06 \
+		PICTURE_DEF=$${release#*:}/6_final.def PICTURE_RESOLUTION=0.025 \
 		PICTURE_NETS="$$(sed -n '/^nets rerouted/,$$p' $(ECO1_RESULTS)/eco1_changes.txt | sed -n 's/^  \([^ ]*\)$$/\1/p')" \
 		PICTURE_AREA="$$(sed -n 's/^changed area (um): //p' $(ECO1_RESULTS)/eco1_changes.txt)" PICTURE_PNG=$(ECO1_BUILD)/picture/eco1-$(TOP_STEPPING)-$${release%%:*}.png \
 		openroad -no_init -exit flow/mcc_top/eco1_picture.tcl > $(ECO1_BUILD)/picture/eco1-$(TOP_STEPPING)-$${release%%:*}.log 2>&1 \
