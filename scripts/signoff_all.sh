@@ -8,11 +8,12 @@
 #   with an ECO (SIGNOFF_ECO=eco1, the default of make): the release 1.0 tops
 #   compared with the release record, the ECO applied to each, and every step
 #   below run on the ECO'd tops, whose sign-off replaces that of the 1.0 tops
+#   sign-off of each top, side by side in the background, once the slice's
+#   report is there, while these run:
 #   each routed top proved equal to the RTL
 #   the strip and kept-pin comparison of stepping B with stepping A
 #   the hand-off views of each stepping (make handoff, with its SDC check),
 #   and the table of pins moved between them, which must equal the committed one
-#   sign-off of each top, side by side, once the slice's report is there
 #   the project's own checks on each stepping
 #
 # Environment: SIGNOFF_BUILD, SIGNOFF_JOBS (threads for each sign-off run),
@@ -111,6 +112,26 @@ if [ -n "$eco" ]; then
     done
 fi
 
+if [ -n "$slice_pid" ]; then
+    status=0
+    wait "$slice_pid" || status=$?
+    verdict mcc_slice "$build/mcc_slice.log" $status
+fi
+
+# the tops' sign-off runs side by side, in the background while the steps
+# below run
+declare -A pids
+for stepping in $steppings; do
+    name=$(name_of "$stepping")
+    if [ -z "${built[$stepping]:-}" ]; then
+        echo "$name: FAIL, not run without the top" | tee -a "$verdicts"
+        continue
+    fi
+    echo "== $name, in the background ($(date -u +%H:%M:%S))"
+    signoff run "$(toml_of "$stepping")" "${release[@]}" -D stepping="$stepping" -D slice_views="$TOP_SLICE_VIEWS" \
+        --out "build/signoff/$name" -j "$jobs" > "$build/$name.log" 2>&1 &
+    pids[$stepping]=$!
+done
 # each routed top against the RTL, the slices compared at their pins
 for stepping in $steppings; do
     if [ -n "${built[$stepping]:-}" ]; then
@@ -141,32 +162,6 @@ elif [[ " $steppings " == *" b "* ]]; then
     echo "pin_moves: FAIL, not run without both pin orders" | tee -a "$verdicts"
 fi
 
-if [ -n "$slice_pid" ]; then
-    status=0
-    wait "$slice_pid" || status=$?
-    verdict mcc_slice "$build/mcc_slice.log" $status
-fi
-
-# the tops' sign-off runs side by side
-declare -A pids
-for stepping in $steppings; do
-    name=$(name_of "$stepping")
-    if [ -z "${built[$stepping]:-}" ]; then
-        echo "$name: FAIL, not run without the top" | tee -a "$verdicts"
-        continue
-    fi
-    echo "== $name, in the background ($(date -u +%H:%M:%S))"
-    signoff run "$(toml_of "$stepping")" "${release[@]}" -D stepping="$stepping" -D slice_views="$TOP_SLICE_VIEWS" \
-        --out "build/signoff/$name" -j "$jobs" > "$build/$name.log" 2>&1 &
-    pids[$stepping]=$!
-done
-for stepping in $steppings; do
-    [ -n "${pids[$stepping]:-}" ] || continue
-    status=0
-    wait "${pids[$stepping]}" || status=$?
-    verdict "$(name_of "$stepping")" "$build/$(name_of "$stepping").log" $status
-done
-
 # the project's own checks on each stepping
 for stepping in $steppings; do
     if [ -z "${built[$stepping]:-}" ]; then
@@ -185,6 +180,14 @@ for stepping in $steppings; do
     else
         echo "checks-$stepping: PASS, $summary" | tee -a "$verdicts"
     fi
+done
+
+# the tops' sign-off verdicts
+for stepping in $steppings; do
+    [ -n "${pids[$stepping]:-}" ] || continue
+    status=0
+    wait "${pids[$stepping]}" || status=$?
+    verdict "$(name_of "$stepping")" "$build/$(name_of "$stepping").log" $status
 done
 
 echo "== verdicts ($(date -u +%H:%M:%S))${release:+, with the release bars}${eco:+, with $eco}"
