@@ -127,15 +127,9 @@ for stepping in $steppings; do
         echo "$name: FAIL, not run without the top" | tee -a "$verdicts"
         continue
     fi
-    # A configuration with no row in runs/signoff.csv yet has nothing to be
-    # compared with: its first run writes its figures there.
-    record=()
-    if ! grep -q "^$name," runs/signoff.csv; then
-        record=(--record)
-    fi
-    echo "== $name, in the background ($(date -u +%H:%M:%S))${record:+, recording its figures}"
-    signoff run "$(toml_of "$stepping")" "${release[@]}" "${record[@]}" -D stepping="$stepping" \
-        -D slice_views="$TOP_SLICE_VIEWS" --out "build/signoff/$name" -j "$jobs" > "$build/$name.log" 2>&1 &
+    echo "== $name, in the background ($(date -u +%H:%M:%S))"
+    signoff run "$(toml_of "$stepping")" "${release[@]}" -D stepping="$stepping" -D slice_views="$TOP_SLICE_VIEWS" \
+        --out "build/signoff/$name" -j "$jobs" > "$build/$name.log" 2>&1 &
     pids[$stepping]=$!
 done
 # each routed top against the RTL, the slices compared at their pins
