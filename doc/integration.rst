@@ -11,12 +11,16 @@ The port-level contract is the *Monocacy-MCC interface*, and the budgets and
 floorplan are in the *Monocacy-MCC specification*. This note collects what the
 chip around the block must provide, and what it receives.
 
-The figures here are those of release 1.0: ``make signoff SIGNOFF_RELEASE=1``
-from a clean checkout of commit fa3e2d8 (the release run), which rebuilt the
-layouts of runs mcc_slice-04, mcc_top-05 (stepping A) and mcc_top-b-01
-(stepping B) byte for byte, signed off every level with the release bars, and
-built and checked the hand-off views of both steppings. Where a figure names
-one of those runs, the release run gave the same figure on the same layout.
+The block is delivered as release 1.1, which is release 1.0 with one late
+change made in metal (ECO 1: ``timeout`` resets to 32). The section "Release
+1.1" below lists what changes for an integrator. The figures here are those
+of release 1.1, from ``make signoff SIGNOFF_RELEASE=1`` on a clean checkout of
+commit RELEASE_COMMIT (the release run of 1.1). That run rebuilt release 1.0's
+layouts byte for byte (runs mcc_slice-04, mcc_top-05 and mcc_top-b-01),
+applied ECO 1 to both tops (run eco1-01), signed off the slice and both ECO'd
+tops with the release bars, and built and checked the hand-off views of both
+ECO'd steppings. Where a figure names one of the release 1.0 runs, the ECO'd
+layout gave the same figure.
 
 What the neighbours must do
 ---------------------------
@@ -221,9 +225,10 @@ Clock
 from the mean clock arrival at the block's registers, so the chip's clock tree
 must clock the registers on the other side of each port at that time. The
 figures are the insertion delay from the ``clk`` pin, over the top's 8,379
-registers, as the hand-off SDCs give them (``make handoff`` in the release
-run, commit fa3e2d8, on the layouts of runs mcc_top-05 and mcc_top-b-01). Early and late are the means
-with the 5% derate applied.
+registers, as the hand-off SDCs of release 1.1 give them (``make
+eco1-handoff`` in the release run of 1.1, commit RELEASE_COMMIT, on the layouts
+of run eco1-01; release 1.0's differ by less than 0.01 ps). Early and late are
+the means with the 5% derate applied.
 
 .. list-table::
    :header-rows: 1
@@ -260,9 +265,11 @@ inside. The neighbour's logic must fit the rest of the 1 ns cycle.
 Hand-off views
 --------------
 
-``make handoff TOP_STEPPING=a`` and ``make handoff TOP_STEPPING=b`` build the
-views of each routed stepping into ``build/handoff/a`` and ``build/handoff/b``;
-``make signoff`` builds both once the tops are routed, checks them, and
+``make eco1-handoff TOP_STEPPING=a`` and ``make eco1-handoff TOP_STEPPING=b``
+build the views of each ECO'd stepping of release 1.1 into
+``build/handoff/a-eco1`` and ``build/handoff/b-eco1`` (``make handoff`` writes
+release 1.0's into ``build/handoff/a`` and ``build/handoff/b``). ``make
+signoff`` builds both once the tops are routed and ECO'd, checks them, and
 rebuilds the pin-move table below from their pin orders.
 Each timing view is written in a session with only its corner loaded, and from
 the SDC without its port driver, which would otherwise be counted into every
@@ -304,7 +311,8 @@ They hold for their own stepping and corner only. ``make handoff`` reads each
 stepping's views in a fresh session at SS and FF in each mode, with the kit's
 cells, the netlist, the SPEF and the SDC alone, and fails on a file that can't
 be read, a constraint that matches nothing or an unconstrained endpoint
-(``make handoff-check``). It gave, in the release run (commit fa3e2d8):
+(``make handoff-check``). It gave, in the release run of 1.1 (commit
+RELEASE_COMMIT), the figures that release 1.0's views gave:
 
 .. list-table::
    :header-rows: 1
@@ -346,15 +354,16 @@ What is an estimate
   derated by 10% in place of 5%, and the SRAM share of the power figures comes
   from that view.
 - Sign-off's DRC ran the deck on 216 of stepping A's 1,078 windows, 194 of
-  stepping B's 968 and 36 of the slice's 70 in the release run, with the
-  command's default draw. Run drc-01 ran sign-off's DRC alone on the same
+  stepping B's 968 and 36 of the slice's 70 in each release run, with the
+  command's default draw. Run drc-01 ran sign-off's DRC alone on release 1.0's
   layouts with three other draws of the slice and two of each top, all with 0
-  violations. The windows that no draw took were not checked.
+  violations. The windows that no draw took were not checked, and sign-off does
+  not say whether the default draw took the small area that ECO 1 changed.
 - The top is timed against the slice's timing views. Flat timing of the whole
   block with the slices' routed netlists (the project's own check) finds up to
   11 ps less setup slack at SS (+9.2 against +17.4 ps in stepping A, +5.3
   against +16.6 ps in stepping B, runs checks-02 and checks-03, and the same
-  in the release run), and the same
+  in both release runs), and the same
   hold at FF within 2 ps. Both are met.
 
 Stepping B
@@ -370,3 +379,34 @@ are unchanged, and each stepping's routed netlist is proved equal to the RTL
 (``make top-equiv``). No slice is rehardened, so both steppings use the same
 slice views. The budgets above hold in both, and the pass-through keeps its two
 cycles.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the reset value of ``timeout`` from 16 to 32 ``ref_clk``
+periods, in both of its registers (*Monocacy-MCC interface*, "Configuration
+packets"). An entry that gathers before software's first configuration packet
+now waits up to 640 ns in place of 320 ns. ``merge_enable`` still resets to
+0xFF, and the packet format, latencies, rates, ports, pins, outlines, budgets
+and limits are those of release 1.0. For an integrator:
+
+- Software that relies on the reset value sees a gathering time of 32 periods
+  until it writes ``timeout``. A lone request issued before that write reaches
+  its L2 port up to 320 ns later than in release 1.0.
+- The change is in metal and vias alone. Every cell keeps its master and
+  place, fill, taps and end caps too, so the base layers of the GDS are release
+  1.0's. Twelve pins of the timeout registers' gates changed nets, and ten nets
+  were rerouted (run eco1-01).
+- The LEF abstract and the pin order are byte-identical to release 1.0's, in
+  both steppings (``make eco1-handoff`` compares the pin order with the one
+  that release 1.0's layout gives).
+- The Liberty views, SDCs, SPEF, netlist and GDS are written again from the
+  ECO'd layout. Clock arrivals moved by less than 0.01 ps, and the hand-off
+  check gives release 1.0's figures (WNS and hold in the table above, to
+  0.1 ps).
+- The scan chains are unchanged (same cells, order and ports). A scan pattern
+  that captures the timeout registers after reset expects 32 in place of 16.
+- The hand-off views of release 1.1 are in ``build/handoff/a-eco1`` and
+  ``build/handoff/b-eco1`` (``make eco1-handoff TOP_STEPPING=a`` or ``b``);
+  ``make handoff`` still writes release 1.0's into ``build/handoff/a`` and
+  ``build/handoff/b``.

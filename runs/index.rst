@@ -193,3 +193,39 @@ causes and fixes.
      - layouts of the release run
      - 0 in every draw (36 of 70, 216 of 1,078, 194 of 968 windows each)
      - n/a
+   * - eco1-01 (ECO 1, first method)
+     - 9add10c
+     - mcc_top, mcc_top-b
+     - ECO stage, then sign-off's equiv, slack and electrical: flops' roles
+       swapped, equiv FAIL on 20 registers (eco1-01-timeout-reset.rst)
+     - A +17.4, B +16.6 slack (SS)
+     - 0
+     - A +10.7, B +8.3 (FF)
+     - six nets rerouted, no cell changed
+     - 0 router violations
+     - release 1.0's outlines
+   * - eco1-01 (ECO 1)
+     - 7f56b5d
+     - mcc_top, mcc_top-b
+     - ECO stage: reset gates of timeout bits 4 and 5 exchanged; sign-off's
+       equiv, rtl and frozen pass, own checks 7 of 7 on each stepping
+       (eco1-01-timeout-reset.rst)
+     - @@ECO_WNS@@
+     - 0
+     - @@ECO_HOLD@@
+     - ten nets rerouted, no cell added, removed, resized or moved
+     - 0 router violations
+     - release 1.0's outlines
+   * - release-1.1 (clean checkout, release bars)
+     - @@BUILD@@
+     - all: mcc_slice, mcc_top-eco1, mcc_top-b-eco1
+     - make signoff SIGNOFF_RELEASE=1 from a clean checkout: release 1.0's
+       layouts rebuilt byte for byte, ECO 1 on both tops, SIGNOFF PASS at
+       every level, own checks 7 of 7 on each ECO'd stepping, hand-off of both
+       built and checked (signoff-release-@@BUILD@@.txt)
+     - @@REL_WNS@@
+     - 0
+     - @@REL_HOLD@@
+     - layouts of mcc_slice-04 and eco1-01
+     - @@REL_DRC@@
+     - 6,123.6 / 106,314 / 95,682 um2

@@ -2,6 +2,10 @@
 # top of stepping A, by flow/mcc_top/eco1.tcl (make eco1 TOP_STEPPING=a)
 include = ["signoff/mcc_top.limits.toml", "signoff/mcc_top.common.toml", "signoff/mcc_top.feeds-a.toml"]
 design = "designs/mcc_top-eco1.json"
+# Release 1.0's name, so that sign-off's record check holds this layout's
+# figures to release 1.0's rows in runs/signoff.csv: a metal-only ECO must not
+# move them by more than the check allows.
+name = "mcc_top"
 
 [vars]
 stepping = "a"
