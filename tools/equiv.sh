@@ -46,6 +46,9 @@ cd "$work"
 status=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
 tail -15 run.log
+if [ "$status" -eq 1 ]; then
+    echo "equivalence: the designs differ"
+fi
 if [ "$status" -ne 0 ]; then
     echo "equivalence: eqcheck ended with $status (only 0 passes)"
 fi
