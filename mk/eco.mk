@@ -69,7 +69,7 @@ eco1-equiv-bad: eco1-source
 	test -d $(ECO1_TOP_BUILD)/synth/stages || $(MAKE) --no-print-directory eco1-synth
 	@! $(MAKE) --no-print-directory top-equiv TOP_STEPPING=a TOP_BUILD=$(ECO1_TOP_BUILD) TOP_RTL="$(ECO1_RTL)" \
 		TOP_EQUIV_WORK=$(ECO1_BUILD)/equiv_bad > $(ECO1_BUILD)/equiv_bad.log 2>&1
-	$(call CHECK_BAD,equivalence,$(ECO1_BUILD)/equiv_bad.log,Verdict: NOT-EQUIVALENT (exit 1),the release 1.0 top against the patched RTL)
+	$(call CHECK_BAD,equivalence,$(ECO1_BUILD)/equiv_bad.log,^equivalence: the designs differ,the release 1.0 top against the patched RTL)
 
 # hand-off views of the ECO'd top, and its pin order against release 1.0's
 .PHONY: eco1-handoff
