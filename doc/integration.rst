@@ -15,7 +15,7 @@ The block is delivered as release 1.1, which is release 1.0 with one late
 change made in metal (ECO 1: ``timeout`` resets to 32). The section "Release
 1.1" below lists what changes for an integrator. The figures here are those
 of release 1.1, from ``make signoff SIGNOFF_RELEASE=1`` on a clean checkout of
-commit RELEASE_COMMIT (the release run of 1.1). That run rebuilt release 1.0's
+commit a1a8024 (the release run of 1.1). That run rebuilt release 1.0's
 layouts byte for byte (runs mcc_slice-04, mcc_top-05 and mcc_top-b-01),
 applied ECO 1 to both tops (run eco1-01), signed off the slice and both ECO'd
 tops with the release bars, and built and checked the hand-off views of both
@@ -226,7 +226,7 @@ from the mean clock arrival at the block's registers, so the chip's clock tree
 must clock the registers on the other side of each port at that time. The
 figures are the insertion delay from the ``clk`` pin, over the top's 8,379
 registers, as the hand-off SDCs of release 1.1 give them (``make
-eco1-handoff`` in the release run of 1.1, commit RELEASE_COMMIT, on the layouts
+eco1-handoff`` in the release run of 1.1, commit a1a8024, on the layouts
 of run eco1-01; release 1.0's differ by less than 0.01 ps). Early and late are
 the means with the 5% derate applied.
 
@@ -312,7 +312,7 @@ stepping's views in a fresh session at SS and FF in each mode, with the kit's
 cells, the netlist, the SPEF and the SDC alone, and fails on a file that can't
 be read, a constraint that matches nothing or an unconstrained endpoint
 (``make handoff-check``). It gave, in the release run of 1.1 (commit
-RELEASE_COMMIT), the figures that release 1.0's views gave:
+a1a8024), the figures that release 1.0's views gave:
 
 .. list-table::
    :header-rows: 1

@@ -210,22 +210,22 @@ causes and fixes.
      - ECO stage: reset gates of timeout bits 4 and 5 exchanged; sign-off's
        equiv, rtl and frozen pass, own checks 7 of 7 on each stepping
        (eco1-01-timeout-reset.rst)
-     - @@ECO_WNS@@
+     - A +17.4, B +16.6 slack (SS), in release-1.1
      - 0
-     - @@ECO_HOLD@@
+     - A +10.7, B +8.3 (FF), in release-1.1
      - ten nets rerouted, no cell added, removed, resized or moved
      - 0 router violations
      - release 1.0's outlines
    * - release-1.1 (clean checkout, release bars)
-     - @@BUILD@@
+     - a1a8024
      - all: mcc_slice, mcc_top-eco1, mcc_top-b-eco1
      - make signoff SIGNOFF_RELEASE=1 from a clean checkout: release 1.0's
        layouts rebuilt byte for byte, ECO 1 on both tops, SIGNOFF PASS at
        every level, own checks 7 of 7 on each ECO'd stepping, hand-off of both
-       built and checked (signoff-release-@@BUILD@@.txt)
-     - @@REL_WNS@@
+       built and checked (signoff-release-a1a8024.txt)
+     - slice +86.4, A +17.4, B +16.6 slack (SS)
      - 0
-     - @@REL_HOLD@@
+     - slice +7.2, A +10.7, B +8.3 (FF)
      - layouts of mcc_slice-04 and eco1-01
-     - @@REL_DRC@@
+     - 0 (36 of 70, 216 of 1,078, 194 of 968 windows)
      - 6,123.6 / 106,314 / 95,682 um2

@@ -27,17 +27,23 @@ metal alone on each stepping's routed release 1.0 top by a scripted stage
 5 are exchanged between their flops, twelve pins move and ten nets are
 rerouted, and no cell is added, removed, resized or moved (run eco1-01,
 `runs/eco1-01-timeout-reset.rst`). `make signoff SIGNOFF_RELEASE=1` ran once
-from a clean checkout of commit @@BUILD@@, the build inputs of release 1.1,
+from a clean checkout of commit a1a8024, the build inputs of release 1.1,
 with sign-off's release bars at every level. It rebuilt the slice and both
 release 1.0 tops byte for byte (their DEFs equal `runs/release-1.0.md5`),
 applied ECO 1 to both tops, proved each ECO'd top equal to the patched RTL,
 compared the steppings, built and checked the hand-off views of both ECO'd
 steppings, and ended `SIGNOFF PASS` on `mcc_slice`, `mcc_top-eco1` and
-`mcc_top-b-eco1`, with the project's own checks passing on both ECO'd
-steppings, in @@TIME@@. Release 1.1 is signed off at that commit. That run did
-not sign off release 1.0's tops again; they were signed off by release 1.0's
-own run. The release commit of 1.1, @@RECORD@@, records the run and changes
-only the README, the integration notes and `runs/`.
+`mcc_top-b-eco1` (the configurations `signoff/mcc_top-eco1.toml` and
+`signoff/mcc_top-b-eco1.toml`, whose reports carry release 1.0's names for
+the record check), with the project's own checks passing on both ECO'd
+steppings, in 2 hours 2 minutes. Release 1.1 is signed off at that commit.
+That run did not sign off release 1.0's tops again; they were signed off by release 1.0's
+own run. The release commit of 1.1 records the run
+(`runs/signoff-release-a1a8024.txt`). It and the commits between change
+documents and `runs/`, and make one change that alters nothing the run built
+or judged: `tools/equiv.sh` prints a line of its own when a proof finds a
+difference, and `make eco1-equiv-bad`, which no step of `make signoff` runs,
+looks for that line.
 
 **Release 1.0** is commit fa3e2d8 for its build inputs, signed off by `make
 signoff SIGNOFF_RELEASE=1` from a clean checkout of it, and commit 51de502
@@ -61,8 +67,8 @@ level, so the windows that no draw took are not checked.
 ## Targets and results
 
 Every figure below comes from the release run of 1.1, `make signoff
-SIGNOFF_RELEASE=1` from a clean checkout of commit @@BUILD@@
-(`runs/signoff-release-@@BUILD@@.txt`), which rebuilt the layouts of runs
+SIGNOFF_RELEASE=1` from a clean checkout of commit a1a8024
+(`runs/signoff-release-a1a8024.txt`), which rebuilt the layouts of runs
 mcc_slice-04, mcc_top-05 and mcc_top-b-01 byte for byte and applied ECO 1 to
 both tops (run eco1-01); the last column names the part of that run that gave
 it. Figures marked *estimate* rest on the SRAM's timing and power view, which
@@ -72,9 +78,30 @@ timing views at the top. Every top figure that crosses a slice rests on those
 views, apart from flat timing and the boundary skew, which read the slices'
 routed netlists.
 
-| target | limit | stepping A | stepping B | commit @@BUILD@@, release run: from |
+| target | limit | stepping A | stepping B | commit a1a8024, release run: from |
 |---|---|---|---|---|
-@@TABLE@@
+| clock, slice | 1.0 GHz at SS, 5% OCV, 30 ps setup and 8 ps hold uncertainty | setup +86.4 ps (SS), hold +7.2 ps (FF), both modes; *estimate* (SRAM view) | the same slice | `mcc_slice` sign-off (layout of run mcc_slice-04) |
+| clock, top | 1.0 GHz at SS | setup +17.4 ps (SS), hold +10.7 ps (FF), both modes; *estimate* (slice views) | setup +16.6 ps (SS), hold +8.3 ps (FF), both modes; *estimate* (slice views) | `mcc_top-eco1` and `mcc_top-b-eco1` sign-off (layouts of run eco1-01) |
+| flat timing across the hierarchy | no negative slack, both modes, SS and FF | setup +9.2 ps (SS), hold +9.3 ps (FF); *estimate* inside the slices (SRAM view) | setup +5.3 ps (SS), hold +9.3 ps (FF); *estimate* inside the slices (SRAM view) | checks-a, checks-b (flat_timing) |
+| clock skew at slice boundaries | port registers on both sides within 30 ps | at most 14.9 ps (SS), 8.6 ps (FF) | at most 22.8 ps (SS), 11.2 ps (FF) | checks-a, checks-b (clock_report) |
+| port budgets | core 400 ps, L2 550 ps, pass-through 500 ps, scan 2.5 ns | sign-off's sdc check passes at both levels | sign-off's sdc check passes | sign-off at every level |
+| `timeout` reset value | 32 (release 1.1) | 32: the bench's default checks pass on the patched RTL, and sign-off's equiv and rtl prove the layout equal to it | 32, the same | bench, equiv and rtl in each sign-off |
+| ECO 1 in metal alone | no cell added, removed, resized or moved; ten nets rerouted (the plan) | 0 added, 0 removed, 0 resized, 0 moved; 10 nets rerouted | 0 added, 0 removed, 0 resized, 0 moved; 10 nets rerouted | frozen and goals, in each sign-off |
+| L2 return beats | at least 1900 per kcycle | 2000 | 2000 (same RTL) | bench, in each sign-off |
+| lookups | at least 950 per kcycle | 1000 | 1000 (same RTL) | bench, in each sign-off |
+| beats into one slice | at least 950 per kcycle | 1000 | 1000 (same RTL) | bench, in each sign-off |
+| full scan | every flop on a chain, each chain shifts | 24 chains (8 top, 2 per slice), all shift in simulation | 24 chains, all shift in simulation | checks-a, checks-b (scan_shift_sim) |
+| return latency | at most 6 cycles | 6 (5 for column 0), by RTL assertion in every bench run | same RTL | bench, in each sign-off |
+| pass-through latency | exactly 2 cycles, also through reset | 2, checked by the bench and an RTL assertion | 2 (same RTL; two flop stages in the layout) | bench, in each sign-off |
+| outline | slice at most 6,124 um2, top at most 106,314 um2 (stepping B at most 95,682.5 um2, its own goal) | slice 6,123.6 um2; top 106,314 um2 | 95,682 um2 | goals, in each sign-off |
+| slice utilization | 50% at RTL freeze | 49.3% (cells over core less SRAMs) | the same slice | checks-a (utilization) |
+| channels between slices | at most 12 um, no cells | 10.37 um, no cells | 10.37 um, no cells | checks-a, checks-b (check_channels) |
+| SLVT share | at most 25% at each level | 0% at both levels | 0% | checks-a, checks-b (check_slvt) |
+| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.28%; top 1.92% (VSS), 1.62% (VDD); *estimate* (slice power from the SRAM view) | top 1.92% (VSS), 1.62% (VDD); *estimate* | ir, in each sign-off |
+| power | about 160 mW planned | 129.9 mW at TT (slice 13.5 mW, with its SRAMs at 2.5 mW each); *estimate* (SRAM view) | 128.9 mW at TT; *estimate* | power, in each sign-off |
+| placed cells | about 184,000 planned (a slice of 21,000) | 125,858 (top 49,698, slices 8 x 9,520) | 124,666 (top 48,506) | placement, in each sign-off |
+| sign-off, level by level | SIGNOFF PASS at every level of both steppings, release bars | `mcc_slice` and `mcc_top-eco1` SIGNOFF PASS | `mcc_top-b-eco1` SIGNOFF PASS | each sign-off, `--release` |
+| `make signoff` from a clean checkout | every level of both steppings rebuilt, ECO 1 applied and signed off in one run | `mcc_slice` and `mcc_top-eco1` SIGNOFF PASS, checks 7 of 7 | `mcc_top-b-eco1` SIGNOFF PASS, checks 7 of 7 | the whole run, 2 h 2 min |
 
 Sign-off's DRC draws a fifth of the top's 10 um windows in each run, with the
 command's default seed (no `--seed` was given): 216 of 1,078 in stepping A and
@@ -83,7 +110,7 @@ slice's DRC likewise ran on 36 of its 70 windows. After release 1.0, sign-off's
 DRC alone ran again on release 1.0's layouts with other draws (run drc-01,
 `runs/drc-01-other-draws.rst`): seeds 1, 2 and 3 on the slice and seeds 1 and 2
 on each top, every draw with 0 violations; ECO 1 changed ten nets in an area of
-about 12 x 15 um of each top, which those draws did not see. Sign-off does not
+at most 20 x 15 um of each top, which those draws did not see. Sign-off does not
 report which windows two draws share, so the windows that no draw took were not
 checked, and no level is called DRC clean beyond the windows drawn.
 
@@ -101,14 +128,32 @@ hand-off views of both ECO'd steppings, rebuilds the pin-move table from them
 and runs the project's checks on each ECO'd stepping; `SIGNOFF_RELEASE=1` gives
 every sign-off run the release bars, and `SIGNOFF_ECO=` leaves the ECO out and
 signs off release 1.0's tops (`mcc_top`, `mcc_top-b`). The release run of 1.1,
-from a clean checkout of commit @@BUILD@@ (@@TIME@@, 6 sign-off threads for
-each run), printed (`runs/signoff-release-@@BUILD@@.txt`):
+from a clean checkout of commit a1a8024 (2 hours 1 minute 42 seconds, 7 sign-off
+threads for each run), printed (`runs/signoff-release-a1a8024.txt`):
 
 ```
-@@VERDICTS@@
+mcc_slice: SIGNOFF PASS
+release-1.0-layouts: done
+eco1-a: done
+eco1-b: done
+mcc_top-eco1: SIGNOFF PASS
+mcc_top-b-eco1: SIGNOFF PASS
+checks-a: PASS, 7 passed, 0 failed, 0 open
+checks-b: PASS, 7 passed, 0 failed, 0 open
+make signoff: SIGNED OFF, every level SIGNOFF PASS and every check passed
 ```
 
-@@AFTER@@
+Each sign-off report says `"release": true` with no check left out; the levels
+passed 29 (slice) and 31 (each ECO'd top) checks, the rest not applicable
+(frozen, antenna, rebuilt, faults, and levels at the slice; the ECO'd tops add
+frozen to release 1.0's 30). The release 1.0 layouts came out byte-identical to
+release 1.0's (`runs/release-1.0.md5`), and the ECO'd DEFs byte-identical to
+those of the runs before it. Both equivalence proofs of the ECO'd tops, the
+stepping comparison, the hand-off check (every mode at SS and FF on both ECO'd
+steppings, the same figures as release 1.0's views), the pin orders (equal to
+release 1.0's) and the pin-move table (equal to the committed one) passed.
+ECO 1's own figures in both steppings: 0 cells added, removed, resized or
+moved, 10 nets rerouted, within the goals set from the plan.
 
 ## Hand-off
 
@@ -247,12 +292,12 @@ which tool runs each step.
   runs used the default draw; run drc-01 added three other draws of the slice
   and two of each release 1.0 top, all with 0 violations. The windows that no
   draw took were not checked, and sign-off does not say whether the default
-  draw took the 12 x 15 um area that ECO 1 changed.
-- Sign-off's record check had no figures to compare for the two ECO
-  configurations in the release run of 1.1, which was their first whole run:
-  that run wrote them into `runs/signoff.csv` (`--record`, given by `make
-  signoff` to a configuration without rows), and the release commit of 1.1
-  holds them, so later runs are compared with them.
+  draw took the area of at most 20 x 15 um that ECO 1 changed.
+- The ECO configurations carry release 1.0's names (`mcc_top`, `mcc_top-b`),
+  so sign-off's record check holds release 1.1's figures to release 1.0's rows
+  in `runs/signoff.csv` within its 2%. Sign-off refuses to record in a release
+  run, and a whole recording run of the ECO'd tops did not fit beside the
+  release run, so release 1.1 has no rows of its own.
 - The release run of 1.1 rebuilt release 1.0's tops and compared their DEFs
   with release 1.0's, but did not sign them off again; release 1.0's own run
   (commit fa3e2d8) did.
