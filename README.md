@@ -38,7 +38,7 @@ steppings, and ended `SIGNOFF PASS` on `mcc_slice`, `mcc_top-eco1` and
 the record check), with the project's own checks passing on both ECO'd
 steppings, in 2 hours 2 minutes. Release 1.1 is signed off at that commit.
 That run did not sign off release 1.0's tops again; they were signed off by release 1.0's
-own run. The release commit of 1.1 records the run
+own run. The release commit of 1.1, 41ec713, records the run
 (`runs/signoff-release-a1a8024.txt`). It and the commits between change
 documents and `runs/`, and make one change that alters nothing the run built
 or judged: `tools/equiv.sh` prints a line of its own when a proof finds a
