@@ -193,7 +193,7 @@ and floorplan check, runs the early checks on the top's synthesized netlist,
 validates stepping B's configuration and runs the stepping comparison on its
 small cases, and for ECO 1 runs sign-off's lock, design and bench checks on
 stepping A's ECO configuration (on the patched copy) and shows release 1.0's
-RTL failing the patched testbench. It takes about 14 minutes on 6 cores. CI
+RTL failing the patched testbench. It takes about 11 minutes on 6 cores. CI
 leaves the layouts, and with them the ECO itself, to `make signoff`.
 
 Other targets:
