@@ -1,7 +1,7 @@
 # What continuous integration runs at every landing: the function checks of
 # sign-off, the slice through placement with its equivalence, early and
-# floorplan checks, the top's early checks on its synthesized netlist, and the
-# function checks of ECO 1 on its patched copy.
+# floorplan checks, the top's early checks on its synthesized netlist, and
+# stepping B's configuration with the stepping comparison's small cases.
 
 CI_BUILD := build/ci
 CI_THREADS ?= 6
@@ -37,17 +37,8 @@ ci-stepping-b:
 	signoff run signoff/mcc_top-b.toml --only lock -j $(CI_THREADS) --out $(CI_BUILD)/mcc_top-b-lock
 	$(MAKE) --no-print-directory compare-steppings-bad
 
-# ECO 1 on the patched copy: sign-off's function checks on stepping A's
-# configuration, and the patched testbench failing the release 1.0 RTL
-.PHONY: ci-eco1
-ci-eco1: eco1-source
-	signoff validate signoff/mcc_top-b-eco1.toml
-	signoff run signoff/mcc_top-eco1.toml --only lock,design,bench -j $(CI_THREADS) \
-		--out $(CI_BUILD)/mcc_top-eco1-function
-	$(MAKE) --no-print-directory eco1-bench-bad
-
 # Each step runs even when one before it failed; the summary line counts them.
-CI_STEPS := ci-function slice-ci ci-top-early ci-stepping-b ci-eco1
+CI_STEPS := ci-function slice-ci ci-top-early ci-stepping-b
 
 .PHONY: ci
 ci:

@@ -7,8 +7,6 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_STEPPINGS ?= a b
 # 1 for sign-off's release bars at every level
 SIGNOFF_RELEASE ?=
-# the ECO of the release signed off (mk/eco.mk); empty for release 1.0
-SIGNOFF_ECO ?= eco1
 
 # the strip and kept-pin comparison of the routed tops
 COMPARE_DEF = build/top/orfs/results/asap7/mcc_top/$(1)/6_final.def
@@ -18,7 +16,7 @@ COMPARE_ARGS = $(call COMPARE_DEF,a) $(call COMPARE_DEF,b) $(addprefix --lef ,$(
 .PHONY: signoff compare-steppings compare-steppings-bad
 signoff:
 	SIGNOFF_BUILD=$(SIGNOFF_BUILD) SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_STEPPINGS="$(SIGNOFF_STEPPINGS)" \
-	SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) SIGNOFF_ECO=$(SIGNOFF_ECO) \
+	SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) \
 	MAKE="$(MAKE)" SLICE_TOML=$(SLICE_TOML) SLICE_SIGNOFF_OUT=$(SLICE_BUILD)/signoff \
 	TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
 	bash scripts/signoff_all.sh

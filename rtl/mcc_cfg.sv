@@ -21,7 +21,7 @@ module mcc_cfg (
   // Channel 1 wins a same-edge write
   always_ff @(posedge clk) begin
     if (!reset_n_q) begin
-      timeout_q      <= 8'd16;
+      timeout_q      <= 8'd32;
       merge_enable_q <= 8'hff;
     end else if (write_valid[1]) begin
       timeout_q      <= write_data[1][7:0];
@@ -36,7 +36,7 @@ module mcc_cfg (
   // the port register at edge e is then in force from the cycle after edge e+3.
   always_ff @(posedge clk) begin
     if (!reset_n_q) begin
-      timeout      <= 8'd16;
+      timeout      <= 8'd32;
       merge_enable <= 8'hff;
     end else begin
       timeout      <= timeout_q;

@@ -5,9 +5,6 @@
 #
 #   the slice, built and routed; its sign-off runs while the tops are built
 #   the top of each stepping, built and routed from the same slice views
-#   with an ECO (SIGNOFF_ECO=eco1, the default of make): the release 1.0 tops
-#   compared with the release record, the ECO applied to each, and every step
-#   below run on the ECO'd tops, whose sign-off replaces that of the 1.0 tops
 #   sign-off of each top, side by side in the background, once the slice's
 #   report is there, while these run:
 #   each routed top proved equal to the RTL
@@ -17,8 +14,7 @@
 #   the project's own checks on each stepping
 #
 # Environment: SIGNOFF_BUILD, SIGNOFF_JOBS (threads for each sign-off run),
-# SIGNOFF_STEPPINGS, SIGNOFF_RELEASE (1 for sign-off's release bars),
-# SIGNOFF_ECO (the ECO applied to the tops, empty for none), MAKE,
+# SIGNOFF_STEPPINGS, SIGNOFF_RELEASE (1 for sign-off's release bars), MAKE,
 # SLICE_TOML, SLICE_SIGNOFF_OUT, TOP_SLICE_VIEWS.
 set -u -o pipefail
 
@@ -26,7 +22,6 @@ build=${SIGNOFF_BUILD:?}
 jobs=${SIGNOFF_JOBS:-4}
 steppings=${SIGNOFF_STEPPINGS:-a b}
 make_cmd=${MAKE:-make}
-eco=${SIGNOFF_ECO:-}
 release=()
 if [ "${SIGNOFF_RELEASE:-}" = 1 ]; then
     release=(--release)
@@ -63,14 +58,10 @@ step() {
 name_of() {
     local name=mcc_top
     if [ "$1" = b ]; then name=mcc_top-b; fi
-    echo "$name${eco:+-$eco}"
+    echo "$name"
 }
 toml_of() {
     echo "signoff/$(name_of "$1").toml"
-}
-# make targets of each step: the release 1.0 tops' or the ECO'd tops'
-target() {
-    echo "${eco:+$eco-}$1"
 }
 
 slice_ok=0
@@ -97,21 +88,6 @@ for stepping in $steppings; do
     fi
 done
 
-# the ECO on each routed release 1.0 top, whose layout must be the released one
-if [ -n "$eco" ]; then
-    step release-1.0-layouts md5sum -c runs/release-1.0.md5 || true
-    if ! step "$eco-synth" $make_cmd --no-print-directory "$eco-synth"; then
-        built=()
-    fi
-    for stepping in $steppings; do
-        if [ -n "${built[$stepping]:-}" ]; then
-            step "$eco-$stepping" $make_cmd --no-print-directory TOP_STEPPING=$stepping "$eco" || unset "built[$stepping]"
-        else
-            echo "$eco-$stepping: FAIL, not run without the top" | tee -a "$verdicts"
-        fi
-    done
-fi
-
 if [ -n "$slice_pid" ]; then
     status=0
     wait "$slice_pid" || status=$?
@@ -135,7 +111,7 @@ done
 # each routed top against the RTL, the slices compared at their pins
 for stepping in $steppings; do
     if [ -n "${built[$stepping]:-}" ]; then
-        step "equiv-$stepping" $make_cmd --no-print-directory TOP_STEPPING=$stepping "$(target top-equiv)" || true
+        step "equiv-$stepping" $make_cmd --no-print-directory TOP_STEPPING=$stepping top-equiv || true
     else
         echo "equiv-$stepping: FAIL, not run without the top" | tee -a "$verdicts"
     fi
@@ -143,7 +119,7 @@ done
 
 if [ -n "${built[a]:-}" ] && [ -n "${built[b]:-}" ]; then
     # shellcheck disable=SC2086
-    step compare_steppings $make_cmd --no-print-directory "$(target compare-steppings)" || true
+    step compare_steppings $make_cmd --no-print-directory compare-steppings || true
 elif [[ " $steppings " == *" b "* ]]; then
     echo "compare_steppings: FAIL, not run without both tops" | tee -a "$verdicts"
 fi
@@ -151,13 +127,13 @@ fi
 # the hand-off views of each stepping, read back in fresh sessions
 for stepping in $steppings; do
     if [ -n "${built[$stepping]:-}" ]; then
-        step "handoff-$stepping" $make_cmd --no-print-directory TOP_STEPPING=$stepping "$(target handoff)" || true
+        step "handoff-$stepping" $make_cmd --no-print-directory TOP_STEPPING=$stepping handoff || true
     else
         echo "handoff-$stepping: FAIL, not run without the top" | tee -a "$verdicts"
     fi
 done
-if [ -f "build/handoff/a${eco:+-$eco}/mcc_top_pins.csv" ] && [ -f "build/handoff/b${eco:+-$eco}/mcc_top_pins.csv" ]; then
-    step pin_moves bash -c "$make_cmd --no-print-directory $(target pin-moves) && git diff --exit-code doc/pin_moves.rst" || true
+if [ -f "build/handoff/a/mcc_top_pins.csv" ] && [ -f "build/handoff/b/mcc_top_pins.csv" ]; then
+    step pin_moves bash -c "$make_cmd --no-print-directory pin-moves && git diff --exit-code doc/pin_moves.rst" || true
 elif [[ " $steppings " == *" b "* ]]; then
     echo "pin_moves: FAIL, not run without both pin orders" | tee -a "$verdicts"
 fi
@@ -170,7 +146,7 @@ for stepping in $steppings; do
     fi
     echo "== checks-$stepping ($(date -u +%H:%M:%S))"
     status=0
-    $make_cmd --no-print-directory TOP_STEPPING=$stepping "$(target checks)" > "$build/checks-$stepping.log" 2>&1 || status=$?
+    $make_cmd --no-print-directory TOP_STEPPING=$stepping checks > "$build/checks-$stepping.log" 2>&1 || status=$?
     cat "$build/checks-$stepping.log"
     summary=$(grep -h "passed, .* failed, .* open" "$build/checks-$stepping.log" | tail -n 1)
     if [ $status -ne 0 ] || [ -z "$summary" ]; then
@@ -190,7 +166,7 @@ for stepping in $steppings; do
     verdict "$(name_of "$stepping")" "$build/$(name_of "$stepping").log" $status
 done
 
-echo "== verdicts ($(date -u +%H:%M:%S))${release:+, with the release bars}${eco:+, with $eco}"
+echo "== verdicts ($(date -u +%H:%M:%S))${release:+, with the release bars}"
 cat "$verdicts"
 failed=$(grep -c -v -e ": SIGNOFF PASS$" -e ": SIGNOFF OPEN$" -e ": done$" -e ": PASS" -e ": OPEN" "$verdicts")
 open=$(grep -c -e ": SIGNOFF OPEN$" -e ": OPEN" "$verdicts")
