@@ -28,6 +28,8 @@ PNR_SCRIPT = $(LAYPNR) -no_init -threads $(PNR_THREADS) -exit $(1)
 
 # equivalence of a placed level against its RTL, with EQUIV_* in the environment
 EQUIVALENCE = bash $(TOOLS)/equiv.sh
+# equivalence of a changed RTL unit against its reference RTL, likewise
+RTL_EQUIVALENCE = bash $(TOOLS)/equiv_rtl.sh
 
 # recipes of the simulator
 include $(TOOLS)/poppy.mk $(TOOLS)/scan_sim.mk
