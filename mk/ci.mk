@@ -1,7 +1,8 @@
 # What continuous integration runs at every landing: the function checks of
 # sign-off, the slice through placement with its equivalence, early and
-# floorplan checks, the top's early checks on its synthesized netlist, and
-# stepping B's configuration with the stepping comparison's small cases.
+# floorplan checks, the top's early checks on its synthesized netlist,
+# stepping B's configuration with the stepping comparison's small cases, and
+# the proof of each RTL change since release 1.1.
 
 CI_BUILD := build/ci
 CI_THREADS ?= 6
@@ -37,8 +38,15 @@ ci-stepping-b:
 	signoff run signoff/mcc_top-b.toml --only lock -j $(CI_THREADS) --out $(CI_BUILD)/mcc_top-b-lock
 	$(MAKE) --no-print-directory compare-steppings-bad
 
+# the RTL changes since release 1.1, each proved equal to release 1.1's RTL, and
+# a bad change failing that proof
+.PHONY: ci-rtl-equiv
+ci-rtl-equiv:
+	$(MAKE) --no-print-directory rtl-equiv PNR_THREADS=$(CI_THREADS)
+	$(MAKE) --no-print-directory rtl-equiv-bad PNR_THREADS=$(CI_THREADS)
+
 # Each step runs even when one before it failed; the summary line counts them.
-CI_STEPS := ci-function slice-ci ci-top-early ci-stepping-b
+CI_STEPS := ci-function slice-ci ci-top-early ci-stepping-b ci-rtl-equiv
 
 .PHONY: ci
 ci:

@@ -8,8 +8,19 @@ module mcc_sram_64x256 (
   output logic [255:0] read_data
 );
 
+  // The macro draws its clock pin's energy at every edge, read or write or
+  // neither, so its clock runs only in the cycles that access it.
+  logic gated_clk;
+
+  mcc_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (1'b0),
+    .gated_clk   (gated_clk)
+  );
+
   fakeram7_64x256 u_ram (
-    .clk    (clk),
+    .clk    (gated_clk),
     .ce_in  (enable),
     .we_in  (write),
     .addr_in(address),
