@@ -1,0 +1,64 @@
+# Power and area analysis of the routed levels: cells by class and cause,
+# power by class from sign-off's power report, and the placement estimate of
+# slack against sign-off's extraction on the same endpoints. Each reads a
+# routed level and, for power and slack, the report of a sign-off run of it.
+#
+#   make cell-causes [ANALYSIS_LEVEL=slice|top] [TOP_STEPPING=a|b]
+#   make power-breakdown [ANALYSIS_LEVEL=slice|top] [TOP_STEPPING=a|b]
+#   make slack-correlation [ANALYSIS_LEVEL=slice|top] [TOP_STEPPING=a|b] [CORR_CORNER=FF|SS]
+
+ANALYSIS_LEVEL ?= slice
+ANALYSIS_BUILD := build/analysis
+# the sign-off run of each level that make signoff writes
+ANALYSIS_SIGNOFF_slice := $(SLICE_BUILD)/signoff
+ANALYSIS_SIGNOFF_top = build/signoff/mcc_top$(if $(filter b,$(TOP_STEPPING)),-b)
+ANALYSIS_SIGNOFF = $(ANALYSIS_SIGNOFF_$(ANALYSIS_LEVEL))
+ANALYSIS_ODB_slice = $(SLICE_RESULTS)/6_final.odb
+ANALYSIS_ODB_top = $(TOP_RESULTS)/6_final.odb
+ANALYSIS_ODB = $(ANALYSIS_ODB_$(ANALYSIS_LEVEL))
+ANALYSIS_NAME = $(ANALYSIS_LEVEL)$(if $(filter top,$(ANALYSIS_LEVEL)),-$(TOP_STEPPING))
+
+.PHONY: cell-causes power-breakdown slack-correlation
+cell-causes:
+	test -f $(ANALYSIS_ODB) || (echo "cell-causes: no routed $(ANALYSIS_LEVEL)"; exit 1)
+	mkdir -p $(ANALYSIS_BUILD)
+	python3 scripts/cell_breakdown.py $(ANALYSIS_ODB:.odb=.def)
+	for kind in hold rebuffer input output; do \
+		CAUSES_ODB=$(ANALYSIS_ODB) CAUSES_PATTERN="$$kind*" CAUSES_OUT=$(ANALYSIS_BUILD)/$(ANALYSIS_NAME)-$$kind.tsv \
+			$(call PNR_SCRIPT,scripts/buffer_causes.tcl) > $(ANALYSIS_BUILD)/$(ANALYSIS_NAME)-$$kind.log 2>&1 \
+			|| { tail -5 $(ANALYSIS_BUILD)/$(ANALYSIS_NAME)-$$kind.log; exit 1; }; \
+		python3 scripts/buffer_causes.py $(ANALYSIS_BUILD)/$(ANALYSIS_NAME)-$$kind.tsv || exit 1; \
+	done
+
+power-breakdown:
+	test -f $(ANALYSIS_SIGNOFF)/report.json || (echo "power-breakdown: no sign-off report in $(ANALYSIS_SIGNOFF)"; exit 1)
+	python3 scripts/power_breakdown.py $(ANALYSIS_SIGNOFF)/power/instances.tsv \
+		--level-mw $$(python3 -c "import json,sys; print(json.load(open(sys.argv[1]))['figures']['power_mw'])" $(ANALYSIS_SIGNOFF)/report.json)
+
+# the flow's own constraints (scan left free), the level's wire parasitics
+CORR_CORNER ?= FF
+CORR_DELAY_FF := min
+CORR_DELAY_SS := max
+CORR_LIBS_slice = $(call ASAP7_LIBS,$(CORR_CORNER)) $(SRAM_LIB)
+CORR_LIBS_top = $(call TOP_CORNER_LIBS,$(CORR_CORNER)) $(abspath $(TOP_SLICE_VIEWS))/mcc_slice_$(if $(filter FF,$(CORR_CORNER)),fast,slow).lib
+CORR_SDC_slice := constraints/mcc_slice/func.sdc
+CORR_SDC_top := constraints/mcc_top/func.sdc
+CORR_RC_slice := flow/mcc_slice/rc.tcl
+CORR_RC_top := flow/mcc_top/rc.tcl
+CORR_RUN = CORR_ODB=$(abspath $(ANALYSIS_ODB)) CORR_LIBS="$(CORR_LIBS_$(ANALYSIS_LEVEL))" \
+	CORR_SDC=$(CURDIR)/$(CORR_SDC_$(ANALYSIS_LEVEL)) CORR_RC=$(CURDIR)/$(CORR_RC_$(ANALYSIS_LEVEL)) \
+	CORR_DELAY=$(CORR_DELAY_$(CORR_CORNER)) CORR_COUNT=200000 PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+
+slack-correlation:
+	test -f $(ANALYSIS_SIGNOFF)/parasitics/$(CORR_CORNER).spef || (echo "slack-correlation: no $(CORR_CORNER) extraction in $(ANALYSIS_SIGNOFF)"; exit 1)
+	mkdir -p $(ANALYSIS_BUILD)
+	$(CORR_RUN) CORR_SPEF= CORR_OUT=$(abspath $(ANALYSIS_BUILD))/$(ANALYSIS_NAME)-$(CORR_CORNER)-estimate.tsv \
+		$(call PNR_SCRIPT,scripts/slack_correlation.tcl) > $(ANALYSIS_BUILD)/$(ANALYSIS_NAME)-$(CORR_CORNER)-estimate.log 2>&1 \
+		|| { tail -5 $(ANALYSIS_BUILD)/$(ANALYSIS_NAME)-$(CORR_CORNER)-estimate.log; exit 1; }
+	$(CORR_RUN) CORR_SPEF=$(abspath $(ANALYSIS_SIGNOFF))/parasitics/$(CORR_CORNER).spef \
+		CORR_OUT=$(abspath $(ANALYSIS_BUILD))/$(ANALYSIS_NAME)-$(CORR_CORNER)-routed.tsv \
+		$(call PNR_SCRIPT,scripts/slack_correlation.tcl) > $(ANALYSIS_BUILD)/$(ANALYSIS_NAME)-$(CORR_CORNER)-routed.log 2>&1 \
+		|| { tail -5 $(ANALYSIS_BUILD)/$(ANALYSIS_NAME)-$(CORR_CORNER)-routed.log; exit 1; }
+	python3 scripts/slack_correlation.py $(ANALYSIS_BUILD)/$(ANALYSIS_NAME)-$(CORR_CORNER)-estimate.tsv \
+		$(ANALYSIS_BUILD)/$(ANALYSIS_NAME)-$(CORR_CORNER)-routed.tsv --band $(if $(filter FF,$(CORR_CORNER)),40,60) \
+		--label "$(ANALYSIS_NAME), $(CORR_DELAY_$(CORR_CORNER)) delay at $(CORR_CORNER): "
