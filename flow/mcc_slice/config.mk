@@ -77,6 +77,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
 
 # placement
+# Only the inputs get port buffers. Each output is driven by its register's
+# own cell, a few microns from the pin, and the top's budget of 500 or 600 ps
+# leaves room for that cell's drive; an output buffer there only adds a cell
+# (366 in all).
+export BUFFER_PORTS_ARGS = -inputs
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -107,9 +112,19 @@ export LAYER_PARASITICS_FILE = $(SLICE_FLOW)/rc.tcl
 
 # The SRAM clock pins join the tree by a buffer of their own at the level this
 # many buffers above the nearest flip-flop leaf, so that the SRAMs are clocked
-# one buffer delay ahead of their registers (see cts_post.tcl).
-export SRAM_CLOCK_LEAD_LEVELS = 1
+# ahead of their registers (see cts_post.tcl). An SRAM that is clocked through
+# a clock gate of its own joins there by that gate, at the size given here, in
+# place of the buffer. The SRAMs' write registers, the beat registers, clock
+# early too (PORT_CLOCK_GATES below), so the SRAMs join at the root's branch,
+# three levels up, and are clocked about two buffer delays ahead of the beat
+# registers: that covers the SRAM's 50 ps input hold, and its read data,
+# launched earlier, gains the same.
+export SRAM_CLOCK_LEAD_LEVELS ?= 3
 export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export SRAM_CLOCK_GATE = ICGx5_ASAP7_75t_L
+# clock gates of the registers behind the data inputs, clocked a level early
+# (cts_post.tcl)
+export PORT_CLOCK_GATES ?= u_landing.u_beat_gate.u_icg u_desc_queue.u_input_gate.u_icg
 
 # repair after the tree
 # Repair runs in POST_CTS_TCL, once the SDC has been read again with the tree
@@ -118,5 +133,14 @@ export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 # put a buffer on most SI pins.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SLICE_FLOW)/cts_post.tcl
-export HOLD_SLACK_MARGIN = 5
-export SETUP_SLACK_MARGIN = 0
+# The margin follows the measured loss of hold slack from the placement
+# estimate to sign-off's extraction on the same endpoints (at most 9 to 12 ps
+# at the fast corner, run record mcc_slice-05), so that the repair after the
+# tree alone meets hold and the repair at global routing, which added four
+# buffers for each endpoint that it touched, is left out.
+export HOLD_SLACK_MARGIN ?= 10
+export SETUP_SLACK_MARGIN ?= 0
+export SKIP_INCREMENTAL_REPAIR ?= 1
+# hold uncertainty of the flops behind the scan inputs, for the repair after
+# the tree only (cts_post.tcl)
+export SCAN_IN_HOLD_UNCERTAINTY ?= 30

@@ -1,4 +1,4 @@
-# After the tree: SRAM clock pins back onto the register tree, the constraints
+# After the tree: SRAM clock pins (or their clock gates) back onto the register tree, the constraints
 # again with the tree built, then repair.
 
 # SRAM clock pins
@@ -84,8 +84,8 @@ foreach net [$block getNets] {
 }
 
 foreach pin $::sram_clock_pins {
-    lassign $pin iterm root_name
-    set box [$iterm getBBox]
+    lassign $pin iterm root_name gated sram_pin
+    set box [$sram_pin getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set best ""
@@ -113,8 +113,19 @@ foreach pin $::sram_clock_pins {
         }
         set best $parent
     }
-    set sram [$iterm getInst]
-    set name [string map {. _} [$sram getName]]_clock
+    set sink [$iterm getInst]
+    if {$gated} {
+        # The SRAM's own clock gate takes the place of the buffer, at the
+        # buffer's size and place, beside the SRAM's clock pin.
+        $sink swapMaster [[ord::get_db] findMaster $::env(SRAM_CLOCK_GATE)]
+        $sink setLocation $x $y
+        $sink setPlacementStatus PLACED
+        $iterm connect $best
+        utl::info FLW 952 [format "clock tree: %s (clock gate of an SRAM) joins %s as %s, %.1f um from the leaf's driver" \
+            [$sink getName] [$best getName] $::env(SRAM_CLOCK_GATE) [ord::dbu_to_microns $best_distance]]
+        continue
+    }
+    set name [string map {. _} [$sink getName]]_clock
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)] ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
@@ -131,8 +142,12 @@ foreach pin $::sram_clock_pins {
     }
     $iterm connect $net
     utl::info FLW 952 [format "clock tree: %s joins %s by %s, %.1f um from the leaf's driver" \
-        [$sram getName] [$best getName] $::env(SRAM_CLOCK_BUFFER) [ord::dbu_to_microns $best_distance]]
+        [$sink getName] [$best getName] $::env(SRAM_CLOCK_BUFFER) [ord::dbu_to_microns $best_distance]]
 }
+
+
+# clock gates of the port registers, one level earlier
+source $::env(FLOW_COMMON)/port_clock_gates.tcl
 global_connect
 
 # constraints with the tree built
@@ -140,7 +155,24 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(SLICE_SDC)
 
+# The wire from each scan input pin to the first flop of its chain has come out
+# of routing over 20 ps slower at the fast corner than the placement estimate
+# gives, so those flops carry a hold uncertainty of SCAN_IN_HOLD_UNCERTAINTY,
+# in place of the SDC's, while the flow repairs.
+set scan_in_clocks {}
+foreach pin [get_fanout -from [get_ports scan_in*] -endpoints_only -flat] {
+    lappend scan_in_clocks {*}[get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "name == CLK"]
+}
+set scan_in_clocks [lsort -unique $scan_in_clocks]
+if {[llength $scan_in_clocks]} {
+    set_clock_uncertainty -hold $::env(SCAN_IN_HOLD_UNCERTAINTY) $scan_in_clocks
+}
+puts "repair: [llength $scan_in_clocks] flops behind scan inputs at $::env(SCAN_IN_HOLD_UNCERTAINTY) ps of hold uncertainty"
+
 # repair
 repair_timing_helper
+if {[llength $scan_in_clocks]} {
+    unset_clock_uncertainty -hold $scan_in_clocks
+}
 detailed_placement
 check_placement -verbose
