@@ -114,17 +114,13 @@ export LAYER_PARASITICS_FILE = $(SLICE_FLOW)/rc.tcl
 # many buffers above the nearest flip-flop leaf, so that the SRAMs are clocked
 # ahead of their registers (see cts_post.tcl). An SRAM that is clocked through
 # a clock gate of its own joins there by that gate, at the size given here, in
-# place of the buffer. The SRAMs' write registers, the beat registers, clock
-# early too (PORT_CLOCK_GATES below), so the SRAMs join at the root's branch,
-# three levels up, and are clocked about two buffer delays ahead of the beat
-# registers: that covers the SRAM's 50 ps input hold, and its read data,
-# launched earlier, gains the same.
+# place of the buffer. The write registers sit behind their own clock gate and
+# two buffers of the tree, so three levels, the root's branch, clock each SRAM
+# ahead of its write data by more than the SRAM's 50 ps input hold, and its
+# read data, launched earlier, gains the same.
 export SRAM_CLOCK_LEAD_LEVELS ?= 3
 export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export SRAM_CLOCK_GATE = ICGx5_ASAP7_75t_L
-# clock gates of the registers behind the data inputs, clocked a level early
-# (cts_post.tcl)
-export PORT_CLOCK_GATES ?= u_landing.u_beat_gate.u_icg u_desc_queue.u_input_gate.u_icg
 
 # repair after the tree
 # Repair runs in POST_CTS_TCL, once the SDC has been read again with the tree
@@ -144,3 +140,6 @@ export SKIP_INCREMENTAL_REPAIR ?= 1
 # hold uncertainty of the flops behind the scan inputs, for the repair after
 # the tree only (cts_post.tcl)
 export SCAN_IN_HOLD_UNCERTAINTY ?= 30
+# Hold padding may take the kit's delay cells, one of which gives the delay of
+# two or three buffers (cts_post.tcl).
+export HOLD_DELAY_CELLS ?= HB*

@@ -145,9 +145,6 @@ foreach pin $::sram_clock_pins {
         [$sink getName] [$best getName] $::env(SRAM_CLOCK_BUFFER) [ord::dbu_to_microns $best_distance]]
 }
 
-
-# clock gates of the port registers, one level earlier
-source $::env(FLOW_COMMON)/port_clock_gates.tcl
 global_connect
 
 # constraints with the tree built
@@ -168,6 +165,13 @@ if {[llength $scan_in_clocks]} {
     set_clock_uncertainty -hold $::env(SCAN_IN_HOLD_UNCERTAINTY) $scan_in_clocks
 }
 puts "repair: [llength $scan_in_clocks] flops behind scan inputs at $::env(SCAN_IN_HOLD_UNCERTAINTY) ps of hold uncertainty"
+
+# Hold padding may take the kit's delay cells (HOLD_DELAY_CELLS), which the
+# barred small sizes (*xp*) keep out of every other step: one of them gives the
+# delay of two or three buffers.
+if {$::env(HOLD_DELAY_CELLS) ne ""} {
+    unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
 
 # repair
 repair_timing_helper

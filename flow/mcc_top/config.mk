@@ -96,14 +96,21 @@ export CLOCK_SLICE_BUFFERS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t
 # repair after the tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
-export HOLD_SLACK_MARGIN = 20
+# The margin follows the measured loss of hold slack from the placement
+# estimate to sign-off's extraction on the same endpoints of release 1.1's
+# layout (at most 9.5 ps at scan inputs and 2.1 ps at slice pins at the fast
+# corner, run record power-01).
+export HOLD_SLACK_MARGIN ?= 10
 # hold uncertainty at the registers behind the pass-through and L2 inputs, for
 # the repair after the tree only (cts_post.tcl)
-export PORT_HOLD_UNCERTAINTY = 18
+export PORT_HOLD_UNCERTAINTY ?= 18
+# Hold padding may take the kit's delay cells, one of which gives the delay of
+# two or three buffers (cts_post.tcl).
+export HOLD_DELAY_CELLS ?= HB*
 # Routing took about 17 ps from the merge loop's paths into the pending
 # entries' clock gates against the placement estimate (-5.8 ps after routing
 # at SS with no margin), so setup is repaired with this much to spare.
-export SETUP_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN ?= 20
 
 # routing: M1-M7 for signals; M8 and M9 carry the power mesh
 # The repair at global route buffers every net into or over a slice against

@@ -24,6 +24,12 @@ set port_registers [lsort -unique $port_registers]
 set_clock_uncertainty -hold $::env(PORT_HOLD_UNCERTAINTY) $port_registers
 puts "repair: [llength $port_registers] registers behind input ports at $::env(PORT_HOLD_UNCERTAINTY) ps of hold uncertainty"
 
+# Hold padding may take the kit's delay cells (HOLD_DELAY_CELLS), which the
+# barred small sizes (*xp*) keep out of every other step: one of them gives the
+# delay of two or three buffers.
+if {$::env(HOLD_DELAY_CELLS) ne ""} {
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
 repair_holding_port_buffers
 unset_clock_uncertainty -hold $port_registers
 detailed_placement
