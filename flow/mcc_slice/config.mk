@@ -143,3 +143,7 @@ export SCAN_IN_HOLD_UNCERTAINTY ?= 30
 # Hold padding may take the kit's delay cells, one of which gives the delay of
 # two or three buffers (cts_post.tcl).
 export HOLD_DELAY_CELLS ?= HB*
+# The port buffers of the data inputs, whose budgets give no minimum delay, are
+# delay cells that carry each bit's hold delay (cts_post.tcl).
+export PORT_DELAY_INPUTS ?= beat_data* core_req_desc*
+export PORT_DELAY_CELL ?= HB3xp67_ASAP7_75t_R
