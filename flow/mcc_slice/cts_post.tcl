@@ -166,29 +166,8 @@ if {[llength $scan_in_clocks]} {
 }
 puts "repair: [llength $scan_in_clocks] flops behind scan inputs at $::env(SCAN_IN_HOLD_UNCERTAINTY) ps of hold uncertainty"
 
-# The data inputs' budgets start at the mean clock arrival with no minimum
-# delay, so each of their bits needs delay for hold at its register. The port
-# buffer of each input named in PORT_DELAY_INPUTS becomes the delay cell
-# PORT_DELAY_CELL, so that the buffer carries that delay itself.
-set delayed 0
-foreach bterm [$block getBTerms] {
-    set port [$bterm getName]
-    set match 0
-    foreach pattern $::env(PORT_DELAY_INPUTS) {
-        if {[string match $pattern $port]} {
-            set match 1
-        }
-    }
-    if {!$match || [$bterm getIoType] ne "INPUT"} continue
-    foreach iterm [[$bterm getNet] getITerms] {
-        set inst [$iterm getInst]
-        if {[string match input* [$inst getName]]} {
-            $inst swapMaster [[ord::get_db] findMaster $::env(PORT_DELAY_CELL)]
-            incr delayed
-        }
-    }
-}
-puts "repair: $delayed port buffers of data inputs are $::env(PORT_DELAY_CELL)"
+# the data inputs' port buffers as delay cells
+source $::env(FLOW_COMMON)/port_delay_cells.tcl
 
 # Hold padding may take the kit's delay cells (HOLD_DELAY_CELLS), which the
 # barred small sizes (*xp*) keep out of every other step: one of them gives the

@@ -107,6 +107,12 @@ export PORT_HOLD_UNCERTAINTY ?= 18
 # Hold padding may take the kit's delay cells, one of which gives the delay of
 # two or three buffers (cts_post.tcl).
 export HOLD_DELAY_CELLS ?= HB*
+# The port buffers of the L2 return, pass-through and core descriptor inputs,
+# whose budgets give no minimum delay, are delay cells that carry each bit's
+# hold delay
+# (flow/common/port_delay_cells.tcl).
+export PORT_DELAY_INPUTS ?= l2_*_ret_data* pt_in* core*_req_desc*
+export PORT_DELAY_CELL ?= HB3xp67_ASAP7_75t_R
 # Routing took about 17 ps from the merge loop's paths into the pending
 # entries' clock gates against the placement estimate (-5.8 ps after routing
 # at SS with no margin), so setup is repaired with this much to spare.

@@ -24,6 +24,9 @@ set port_registers [lsort -unique $port_registers]
 set_clock_uncertainty -hold $::env(PORT_HOLD_UNCERTAINTY) $port_registers
 puts "repair: [llength $port_registers] registers behind input ports at $::env(PORT_HOLD_UNCERTAINTY) ps of hold uncertainty"
 
+# the data inputs' port buffers as delay cells
+source $::env(FLOW_COMMON)/port_delay_cells.tcl
+
 # Hold padding may take the kit's delay cells (HOLD_DELAY_CELLS), which the
 # barred small sizes (*xp*) keep out of every other step: one of them gives the
 # delay of two or three buffers.
