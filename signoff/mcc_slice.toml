@@ -96,3 +96,11 @@ modes = ["shift"]
 output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# Release 1.2's power and area recovery: the slice's share of the block's
+# placed-cell target (the top's own cells plus eight slices at most 113,272 in
+# stepping A and 112,199 in stepping B), set from the plan before the layout
+# runs (run record power-01, "Plan")
+[[goal]]
+figure = "placed_cells"
+max = 8200

@@ -17,3 +17,15 @@ gds = "build/top/orfs/results/asap7/mcc_top/$stepping/6_final.gds"
 [[goal]]
 figure = "die_area_um2"
 max = 95682.5
+
+# Release 1.2's power and area recovery, set from the plan before the layout
+# runs (run record power-01, "Plan"): block power at TT at most 122.5 mW, 5%
+# under release 1.1's 128.9 mW, and the top's share of the block's placed-cell
+# target, 46,550 + 8 x 8,200 = 112,150 of at most 112,199
+[[goal]]
+figure = "power_mw"
+max = 122.5
+
+[[goal]]
+figure = "placed_cells"
+max = 46550
