@@ -50,3 +50,18 @@ checks-bad: handoff-check-bad
 .PHONY: pin-moves
 pin-moves:
 	python3 scripts/pin_moves.py build/handoff/a/mcc_top_pins.csv build/handoff/b/mcc_top_pins.csv doc/pin_moves.rst
+
+# The hand-off LEFs (both tops and the slice) and pin orders of both steppings
+# equal release 1.1's: runs/release-1.1-views.md5 holds the checksums of
+# release 1.1's files (its release run, commit a1a8024) under the paths where
+# make handoff writes them. The bad case alters one checksum.
+.PHONY: views-1.1 views-1.1-bad
+views-1.1:
+	md5sum -c runs/release-1.1-views.md5
+
+views-1.1-bad:
+	@mkdir -p build/checks
+	sed '1s/^./0/' runs/release-1.1-views.md5 > build/checks/views_bad.md5
+	@! cmp -s runs/release-1.1-views.md5 build/checks/views_bad.md5 || (echo "views-1.1-bad: the bad copy is unchanged"; exit 1)
+	@! md5sum -c build/checks/views_bad.md5 > build/checks/views_bad.log 2>&1
+	$(call CHECK_BAD,release 1.1 views,build/checks/views_bad.log,FAILED,one checksum altered)

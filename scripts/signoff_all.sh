@@ -10,7 +10,8 @@
 #   each routed top proved equal to the RTL
 #   the strip and kept-pin comparison of stepping B with stepping A
 #   the hand-off views of each stepping (make handoff, with its SDC check),
-#   and the table of pins moved between them, which must equal the committed one
+#   and the table of pins moved between them, which must equal the committed one,
+#   and their LEFs and pin orders, which must equal release 1.1's
 #   the project's own checks on each stepping
 #
 # Environment: SIGNOFF_BUILD, SIGNOFF_JOBS (threads for each sign-off run),
@@ -136,6 +137,10 @@ if [ -f "build/handoff/a/mcc_top_pins.csv" ] && [ -f "build/handoff/b/mcc_top_pi
     step pin_moves bash -c "$make_cmd --no-print-directory pin-moves && git diff --exit-code doc/pin_moves.rst" || true
 elif [[ " $steppings " == *" b "* ]]; then
     echo "pin_moves: FAIL, not run without both pin orders" | tee -a "$verdicts"
+fi
+# the hand-off LEFs and pin orders against release 1.1's (runs/release-1.1-views.md5)
+if [ "$steppings" = "a b" ]; then
+    step views_1.1 $make_cmd --no-print-directory views-1.1 || true
 fi
 
 # the project's own checks on each stepping
