@@ -11,10 +11,9 @@ The port-level contract is the *Monocacy-MCC interface*, and the budgets and
 floorplan are in the *Monocacy-MCC specification*. This note collects what the
 chip around the block must provide, and what it receives.
 
-The block is delivered as release 1.1, which is release 1.0 with one late
-change made in metal (ECO 1: ``timeout`` resets to 32). The section "Release
-1.1" below lists what changes for an integrator. The figures here are those
-of release 1.1, from ``make signoff SIGNOFF_RELEASE=1`` on a clean checkout of
+The block is delivered as release 1.1, which is release 1.0 with one late change made in metal (ECO 1: ``timeout`` resets to 32). Release 1.2, its power and area recovery, is signed off level by level but not yet released (its release run has not run). The sections "Release 1.1" and "Release 1.2"
+below list what changes for an integrator. Unless a section says otherwise,
+the figures here are those of release 1.1, from ``make signoff SIGNOFF_RELEASE=1`` on a clean checkout of
 commit a1a8024 (the release run of 1.1). That run rebuilt release 1.0's
 layouts byte for byte (runs mcc_slice-04, mcc_top-05 and mcc_top-b-01),
 applied ECO 1 to both tops (run eco1-01), signed off the slice and both ECO'd
@@ -265,12 +264,12 @@ inside. The neighbour's logic must fit the rest of the 1 ns cycle.
 Hand-off views
 --------------
 
-``make eco1-handoff TOP_STEPPING=a`` and ``make eco1-handoff TOP_STEPPING=b``
-build the views of each ECO'd stepping of release 1.1 into
-``build/handoff/a-eco1`` and ``build/handoff/b-eco1`` (``make handoff`` writes
-release 1.0's into ``build/handoff/a`` and ``build/handoff/b``). ``make
-signoff`` builds both once the tops are routed and ECO'd, checks them, and
-rebuilds the pin-move table below from their pin orders.
+``make handoff TOP_STEPPING=a`` and ``make handoff TOP_STEPPING=b`` build the
+views of each stepping of the checkout into ``build/handoff/a`` and
+``build/handoff/b`` (release 1.1's came from ``make eco1-handoff`` at commit
+a1a8024). ``make signoff`` builds both once the tops are routed, checks them,
+rebuilds the pin-move table below from their pin orders, and holds their LEFs
+and pin orders to release 1.1's (``make views-1.1``).
 Each timing view is written in a session with only its corner loaded, and from
 the SDC without its port driver, which would otherwise be counted into every
 arc.
@@ -406,7 +405,68 @@ and limits are those of release 1.0. For an integrator:
   0.1 ps).
 - The scan chains are unchanged (same cells, order and ports). A scan pattern
   that captures the timeout registers after reset expects 32 in place of 16.
-- The hand-off views of release 1.1 are in ``build/handoff/a-eco1`` and
-  ``build/handoff/b-eco1`` (``make eco1-handoff TOP_STEPPING=a`` or ``b``);
-  ``make handoff`` still writes release 1.0's into ``build/handoff/a`` and
-  ``build/handoff/b``.
+- The hand-off views of release 1.1 come from a checkout of commit a1a8024:
+  ``make eco1-handoff TOP_STEPPING=a`` or ``b`` writes them into
+  ``build/handoff/a-eco1`` and ``build/handoff/b-eco1``. Later commits hold no
+  ECO stage; their ``make handoff`` writes the views of the layouts that they
+  build.
+
+Release 1.2
+-----------
+
+Release 1.2 is the block's power and area recovery. Its function at every
+port is release 1.1's, cycle for cycle: the RTL is release 1.1's with ECO 1
+folded in and one change, a clock gate in front of each landing SRAM, proved
+equal to release 1.1's RTL (*Monocacy-MCC specification*, "RTL changes after
+release 1.1"). Both levels of both steppings were rebuilt. For an integrator:
+
+- **Outline and pins.** The hand-off LEFs of both tops and of the slice and
+  the pin orders of both steppings are byte-identical to release 1.1's
+  (``make views-1.1``, which ``make signoff`` runs after the hand-off steps).
+  The pin-move table between the steppings is unchanged.
+- **Power.** The block draws 100.6 mW (stepping A) and 100.4 mW
+  (stepping B) at TT on sign-off's workload, against 129.9 and 128.9 mW; each
+  slice draws 9.93 mW against 13.5 mW. Most of the saving is the SRAMs'
+  clock pins, which now toggle only in the cycles that access them, so the
+  SRAMs' current follows the traffic: a burst of beats or reads draws up to
+  release 1.1's figure, and an idle block draws less than before. Static IR
+  drop at the top is 1.44% (stepping A) against 1.92%, from the same feed
+  points.
+- **Clock insertion.** The mean clock arrival over the top's 8,379 registers,
+  which the port budgets count from, moves (hand-off SDCs of release 1.2):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - corner
+       - stepping A, release 1.2 (1.1)
+       - stepping B, release 1.2 (1.1)
+     * - SS
+       - 496.2 ps (515.3)
+       - 518.3 ps (496.6)
+     * - TT
+       - 371.2 ps (385.4)
+       - 389.0 ps (372.9)
+     * - FF
+       - 300.2 ps (311.3)
+       - 315.6 ps (302.3)
+
+  Inside each slice the port registers now lie 191.7 ps (SS), 143.4 ps (TT)
+  and 115.9 ps (FF) after the slice's clock pin, against 171.1, 127.5 and
+  102.9 ps; the slice's tree has one level more. The top balances each slice
+  clock pin to them, so the slice boundaries stay within 18.2 ps (A) and
+  19.5 ps (B) at SS.
+- **Timing views.** The Liberty views of both levels are written anew. The
+  slice's ``beat_data`` and ``core_req_desc`` inputs enter through delay
+  cells, so their setup arcs in the slice view are longer and their hold arcs
+  shorter by the cells' delay; the top's L2 return, pass-through and core
+  descriptor inputs likewise. The port budgets are unchanged, and the hand-off
+  check gives setup +25.4 ps and hold +7.6 ps (stepping A),
+  +30.1 ps and +8.0 ps (stepping B) in the functional mode.
+- **Scan.** The chains keep their ports, count and clocks, but their order
+  follows the new placement: patterns from release 1.1 must be generated
+  again. Every flop is on a chain and all 24 chains shift (make checks).
+- **Cells.** The block places 111,725 cells in stepping A and
+  111,366 in stepping B, against 125,858 and 124,666; hold and port
+  delay cells include the kit's HB1 to HB4 cells, which release 1.1 did not
+  use.

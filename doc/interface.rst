@@ -327,7 +327,7 @@ slice.
    * - register
      - data bits
      - reset, release 1.0
-     - reset, release 1.1
+     - reset, releases 1.1 and 1.2
      - meaning
    * - ``timeout``
      - 7:0
@@ -345,7 +345,9 @@ first configuration packet waits up to 640 ns, and partners of a barrier that
 arrive up to about 30 ``ref_clk`` periods apart still merge before software has
 written the register. Both of its registers (the staging register and the copy
 toward the pending table) take the new value at reset. Nothing else differs
-between the two releases at the ports.
+between the two releases at the ports. Release 1.2 keeps release 1.1's
+function at every port, cycle for cycle: its one RTL change, a clock gate in
+front of each landing SRAM, is proved equal to release 1.1's RTL.
 
 Data bits 255:16 of a configuration packet are ignored. A packet accepted at
 edge *e* governs every lookup and every issue decision from the cycle after edge

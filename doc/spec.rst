@@ -108,65 +108,100 @@ pass-through 576, and the port, return, spine and lookup registers). The
 routed levels hold more, because the flow adds hold buffers, port buffers, the
 clock tree and repair buffers. The table counts the placed cells of the routed
 layouts as sign-off does (fill, taps, end caps and macros left out), by the
-step that added them (``scripts/cell_breakdown.py`` on the final DEF).
+step that added them (``scripts/cell_breakdown.py`` on the final DEF), for
+release 1.1 (runs mcc_slice-04, mcc_top-05, mcc_top-b-01) and release 1.2
+(runs mcc_slice-05 and mcc_top-06).
 
 .. list-table::
    :header-rows: 1
 
    * - placed cells
-     - slice (mcc_slice-04)
-     - top, stepping A (mcc_top-05)
-     - top, stepping B (mcc_top-b-01)
+     - slice, 1.1
+     - slice, 1.2
+     - top A, 1.1
+     - top A, 1.2
+     - top B, 1.1
+     - top B, 1.2
    * - synthesized logic and registers
      - 7,075
+     - 7,042
      - 25,446
+     - 25,424
      - 25,667
-   * - hold buffers
+     - 25,448
+   * - hold cells
      - 1,245
+     - 219
      - 6,129
+     - 1,450
      - 5,383
+     - 1,339
    * - setup repair buffers and remapped gates
      - 371
+     - 399
      - 12,394
+     - 13,825
      - 11,649
+     - 13,635
    * - slew, load and wire-length buffers
      - 0
+     - 0
      - 553
+     - 434
      - 704
+     - 373
    * - port buffers
      - 717
+     - 351
+     - 4,331
      - 4,331
      - 4,330
+     - 4,331
    * - clock tree
      - 110
+     - 164
      - 837
+     - 838
      - 765
+     - 816
    * - scan port buffers
      - 2
+     - 2
+     - 8
+     - 7
      - 8
      - 8
    * - placed cells
      - 9,520
+     - 8,177
      - 49,698
+     - 46,309
      - 48,506
+     - 45,950
    * - taps and end caps, apart
+     - 601
      - 601
      - 5,493
      - 5,493
+     - 5,493
+     - 5,493
 
-The top's 23,500 cells beyond its 26,191 synthesized ones are thus mostly the
-flow's: 12,400 from setup repair (buffers on the long spine wires and gates
-remapped on the merge loop), 6,100 from hold repair (the flow's report gives
-6,114, 13 and 2 hold buffers in its three repair passes), 4,300 port buffers,
-840 clock buffers and 550 slew buffers, less about 750 synthesized cells that
-repair removed or merged. With eight slices the block comes to about
-125,900 placed cells in stepping A and 124,700 in stepping B, and 16 SRAMs.
-The plan's 184,000 rested on a slice of 21,000 cells. Both counts lie well
-inside the specification's upper sizes for both levels.
+In release 1.1 the top's 23,500 cells beyond its 26,191 synthesized ones were
+mostly the flow's: 12,400 from setup repair (buffers on the long spine wires
+and gates remapped on the merge loop), 6,100 from hold repair, 4,300 port
+buffers, 840 clock buffers and 550 slew buffers, less about 750 synthesized
+cells that repair removed or merged. With eight slices the block came to
+125,858 placed cells in stepping A and 124,666 in stepping B. Release 1.2's
+recovery (run power-01) cut the hold cells, at both levels, and the slice's
+output port buffers: the block places 111,725 cells in stepping A and 111,366
+in stepping B, with 16 SRAMs. The plan's 184,000 rested on a slice of 21,000
+cells. Both counts lie well inside the specification's upper sizes for both
+levels.
 
 Clock gates, synchronizers and SRAMs stand behind wrappers: ``mcc_clock_gate``
 (ICGx1_ASAP7_75t_R, with ``scan_en`` on its test enable), ``mcc_sync`` (two
-flops) and ``mcc_sram_64x256`` (fakeram7_64x256). ASAP7 has no scan flop with an
+flops) and ``mcc_sram_64x256`` (fakeram7_64x256, clocked through a clock gate of
+its own that its enable opens, since release 1.2). ASAP7 has no scan flop with an
 asynchronous reset, so all resets in the block are synchronous.
 
 Queue depth
@@ -230,36 +265,59 @@ Releases
      - 0xFF
      - both steppings, built by the flow
    * - 1.1
-     - release 1.0 and ECO 1
+     - commit a1a8024: release 1.0 and ECO 1
      - 32
      - 0xFF
      - release 1.0's, with ECO 1 in metal
+   * - 1.2 (power and area recovery)
+     - the RTL of 1.1 with ECO 1 folded in (commit f517025) and the changes
+       listed under "RTL changes after release 1.1"
+     - 32
+     - 0xFF
+     - both levels of both steppings rebuilt by the flow, with release 1.1's
+       outlines and pins
 
-Release 1.1 changes one thing: ``timeout`` resets to 32 ``ref_clk`` periods
-(*Monocacy-MCC interface*, "Configuration packets"). It is made as an ECO on
-the routed tops of release 1.0, so the RTL, testbench, constraints and flow
-scripts of release 1.0 stay as they are and make still rebuilds its layouts
-byte for byte. The RTL and testbench change is the patch ``eco/eco1.patch``,
-which make applies to a copy in ``build/eco1/src``. The slice does not change.
+Release 1.1 changed one thing: ``timeout`` resets to 32 ``ref_clk`` periods
+(*Monocacy-MCC interface*, "Configuration packets"). It was made as an ECO on
+the routed tops of release 1.0, so that release 1.0's RTL, testbench,
+constraints and flow scripts stayed as they were; commit a1a8024 still builds
+it (ECO stage ``make eco1``, patch ``eco/eco1.patch``, both only in that
+commit and its neighbours). The change exchanged the reset gates of timeout
+bits 4 and 5 between their flops: twelve pins moved and ten nets were
+rerouted, and no cell was added, removed, resized or moved (run record
+eco1-01).
 
-We make the change in metal alone. Synthesis gave each bit of both timeout
-registers its own gates in front of its flop, and these gates hold the reset
-value. In the staging register, bit 4 (reset 1) has an OA332 that ORs the reset
-into each of its terms, and bit 5 (reset 0) an AO21 and an AO32 that gate each
-term with it. In the relay register, bit 4 has a NAND2 with the inverted reset
-and bit 5 a NOR2 with the reset. ECO 1 exchanges these gates between bits 4 and
-5 of each register. The gates of bit 5 now drive the D pin of bit 4's flop and
-take bit 4's inputs (the write data of both return channels and the flop's own
-output, or the staging flop), and the gates of bit 4 serve bit 5 in the same
-way. Every flop keeps its name, its bit, its loads and its scan connections.
+Since commit f517025 the RTL and testbench hold ECO 1 themselves: ``timeout``
+resets to 32 in ``rtl/mcc_cfg.sv``, and ``tb/`` is release 1.1's testbench,
+which is also the locked one. Release 1.2 rebuilds both levels from that RTL
+with the changes below.
 
-``flow/mcc_top/eco1.tcl`` finds the gates by tracing the netlist back from the
-four flops' D pins, keeps only gates that feed nothing but their own flop, and
-pairs each input that takes bit 4 of a register with the one that takes bit 5
-of it, at the same polarity. It stops if the two sets of gates do not pair up
-exactly. It then moves twelve pins, six for each register, and reroutes the ten
-nets whose pins changed. No cell is added, removed, resized or moved, and the
-scan chains are unchanged.
+RTL changes after release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each change is made only where a power or timing report names its reason, and
+is proved equal to release 1.1's RTL (commit f517025) by ``make rtl-equiv``:
+the changed unit is synthesized with the SRAM's behavioural model, its memory
+built from registers, and proved equal to the same unit at f517025. ``make
+rtl-equiv-bad`` shows a wrong version of the change failing that proof.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - report line behind it
+     - proof
+   * - ``mcc_sram_64x256``: the SRAM's clock runs through a clock gate of its
+       own (``mcc_clock_gate``, test enable tied low), opened by the SRAM's
+       enable, so that the macro is clocked only in the cycles that read or
+       write it
+     - release 1.1's slice power report (``power/instances.tsv``):
+       ``u_landing.u_buffer_0.u_ram fakeram7_64x256`` 2.690 mW internal,
+       2.833 mW in all, and the same for ``u_buffer_1``; the view's clock pin
+       takes 1.345 pJ on each edge, while the workload enables the SRAM
+       (``ce_in``) in 35.8% of the time (run record power-01)
+     - ``make rtl-equiv``: ``mcc_sram_64x256`` equal to f517025's (eqcheck,
+       with the fakeram model, memories as registers)
 
 Partition boundary
 ------------------
@@ -754,6 +812,11 @@ little under 50%. The sign-off figure counts the macros and reads about three
 quarters (76.9% on the routed slice, run mcc_slice-03). The slice is sized by
 the specification's figure.
 
+A slice rehardened after the freeze keeps the outline derived above, and its
+placed cells are held to at most 56% of the core outside the SRAMs, measured
+the same way. Release 1.2's rehardened slice, which places fewer cells, takes
+48.2% after global placement (the floorplan check).
+
 The SRAM pins are all on one M4 edge, so the two SRAMs stand on the side edges
 facing each other (the west one MY, the east one R0), flush with the spine-side
 edge. They take 66.5 um of the 90.72, and the 24.2 um between them holds the
@@ -1134,6 +1197,11 @@ them.
      - about 30 mW
    * - block
      - about 140 mW
+
+Sign-off's figures: 129.9 mW (stepping A) and 128.9 mW (stepping B) in release
+1.1, with each SRAM's clock pin drawing 2.69 mW every cycle; release 1.2 clocks
+each SRAM only in the cycles that access it (RTL change list above), and the
+block draws 100.6 and 100.4 mW (run mcc_top-06).
 
 At 140 mW the block draws about 1.3 W/mm\ :sup:`2` in stepping A and
 1.4 W/mm\ :sup:`2` in stepping B. The power grid was planned for 160 mW and keeps

@@ -229,3 +229,48 @@ causes and fixes.
      - layouts of mcc_slice-04 and eco1-01
      - 0 (36 of 70, 216 of 1,078, 194 of 968 windows)
      - 6,123.6 / 106,314 / 95,682 um2
+   * - power-01 (analysis of release 1.1)
+     - 0cee188
+     - mcc_slice, mcc_top, mcc_top-b
+     - release 1.1's layouts and sign-off reports read: power by class, the
+       flow-added cells traced to their causes, the placement estimate of
+       slack against sign-off's extraction; the plan and goals of release 1.2
+       (power-01-analysis.rst)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 125,858 / 124,666 placed cells (block, A / B)
+   * - mcc_slice-05 (recovery)
+     - 0cee188
+     - mcc_slice
+     - routed, signed off with --record: SRAM clock gate, margins from the
+       correlation, delay cells for hold, inputs-only port buffers
+       (mcc_slice-05-recovery.rst)
+     - +114.6 slack (SS)
+     - 0
+     - +1.4 (FF)
+     - 0
+     - 0 (36 of 70 windows)
+     - 8,177 placed cells, 9.93 mW
+   * - mcc_top-06 (recovery)
+     - 0cee188
+     - mcc_top, mcc_top-b
+     - routed on the slice of mcc_slice-05, signed off with --record: hold
+       margin from the correlation, delay cells for hold and at the data
+       inputs' port buffers (mcc_top-06-recovery.rst)
+     - A +33.9, B +41.2 slack (SS)
+     - 0
+     - A +6.1, B +6.9 (FF)
+     - 0
+     - 0 (216 of 1,078, 194 of 968 windows)
+     - A 46,309 / B 45,950 placed cells; block 100.6 / 100.4 mW
+
+Release checksums: ``release-1.0.md5`` holds the final DEFs of release 1.0's
+release run (commit fa3e2d8), and ``release-1.1.md5`` those of release 1.1's
+release run (commit a1a8024, ``signoff-release-a1a8024.txt``, "final DEFs,
+md5": the slice and the two ECO'd tops). ``release-1.1-views.md5`` holds the
+checksums of release 1.1's hand-off LEFs (both tops and the slice) and pin
+orders from the same run, under the paths where ``make handoff`` writes a
+later release's, for ``make views-1.1``.

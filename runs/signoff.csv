@@ -2,47 +2,47 @@ name,figure,value
 mcc_slice,bench_l2_beats_per_kcycle,2000
 mcc_slice,bench_lookups_per_kcycle,1000
 mcc_slice,bench_slice_beats_per_kcycle,1000
-mcc_slice,cell_area_um2,1523.62
+mcc_slice,cell_area_um2,1439.83
 mcc_slice,core_area_um2,6074.61
 mcc_slice,die_area_um2,6123.6
 mcc_slice,excepted_endpoints,0
 mcc_slice,exceptions,2
-mcc_slice,hold_slack_ns,0.007152
+mcc_slice,hold_slack_ns,0.001404
 mcc_slice,period_ns,1
-mcc_slice,power_mw,13.4988
-mcc_slice,setup_slack_ns,0.086386
-mcc_slice,synth_cells,7226
-mcc_slice,timed_endpoints,11658
-mcc_slice,wire_length_um,77262.1
+mcc_slice,power_mw,9.92698
+mcc_slice,setup_slack_ns,0.11463
+mcc_slice,synth_cells,7188
+mcc_slice,timed_endpoints,11662
+mcc_slice,wire_length_um,74770.2
 mcc_top,bench_l2_beats_per_kcycle,2000
 mcc_top,bench_lookups_per_kcycle,1000
 mcc_top,bench_slice_beats_per_kcycle,1000
-mcc_top,cell_area_um2,6769.6
+mcc_top,cell_area_um2,6487.24
 mcc_top,core_area_um2,94270.9
 mcc_top,die_area_um2,106314
 mcc_top,excepted_endpoints,8
 mcc_top,exceptions,6
-mcc_top,hold_slack_ns,0.010891
+mcc_top,hold_slack_ns,0.006128
 mcc_top,max_delays_ns,11
 mcc_top,period_ns,1
-mcc_top,power_mw,129.939
-mcc_top,setup_slack_ns,0.017394
-mcc_top,synth_cells,26199
+mcc_top,power_mw,100.634
+mcc_top,setup_slack_ns,0.033929
+mcc_top,synth_cells,26124
 mcc_top,timed_endpoints,44990
-mcc_top,wire_length_um,746491
+mcc_top,wire_length_um,741160
 mcc_top-b,bench_l2_beats_per_kcycle,2000
 mcc_top-b,bench_lookups_per_kcycle,1000
 mcc_top-b,bench_slice_beats_per_kcycle,1000
-mcc_top-b,cell_area_um2,6672.6
+mcc_top-b,cell_area_um2,6480.85
 mcc_top-b,core_area_um2,94270.9
 mcc_top-b,die_area_um2,95682.5
 mcc_top-b,excepted_endpoints,8
 mcc_top-b,exceptions,6
-mcc_top-b,hold_slack_ns,0.008252
+mcc_top-b,hold_slack_ns,0.006903
 mcc_top-b,max_delays_ns,11
 mcc_top-b,period_ns,1
-mcc_top-b,power_mw,128.944
-mcc_top-b,setup_slack_ns,0.016614
-mcc_top-b,synth_cells,26199
+mcc_top-b,power_mw,100.392
+mcc_top-b,setup_slack_ns,0.041183
+mcc_top-b,synth_cells,26124
 mcc_top-b,timed_endpoints,44990
-mcc_top-b,wire_length_um,730056
+mcc_top-b,wire_length_um,723219
