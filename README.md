@@ -17,7 +17,7 @@ the east strip, which a neighbouring block takes, and moves only the `pt_in`
 pins with the edge. Both use the same RTL, synthesized netlist and hardened
 slice.
 
-**Status.** Release 1.1 is the signed-off release. Release 1.2 meets every target of its power and area recovery on the layouts of commit 0cee188: each level ends `SIGNOFF PASS` in a full sign-off run (28 checks at the slice, 29 at each top) with the goals of release 1.2, recorded in `runs/signoff.csv`, and the project's own checks, the equivalence of each routed top, the hand-off check, the stepping comparison, the pin-move table and the comparison of the hand-off LEFs and pin orders with release 1.1's all pass (`runs/signoff-record-0cee188.txt`). Release 1.2 is made only from one `make signoff SIGNOFF_RELEASE=1` from a clean checkout with the release bars; that run takes over two hours, its tops' timing audit alone about two, and it did not fit after the recording runs, so it has not run and release 1.2 is not yet released.
+**Status.** Release 1.1 is the signed-off release. Release 1.2 meets every target of its power and area recovery on the layouts of commit 0cee188: each level ends `SIGNOFF PASS` in a full sign-off run (28 checks at the slice, 29 at each top) with the goals of release 1.2, recorded in `runs/signoff.csv`, and the project's own checks, the equivalence of each routed top, the hand-off check, the stepping comparison, the pin-move table and the comparison of the hand-off LEFs and pin orders with release 1.1's all pass (`runs/signoff-record-0cee188.txt`). Release 1.2 is made only from one `make signoff SIGNOFF_RELEASE=1` from a clean checkout with the release bars; that run takes over two hours, its tops' timing audit alone about two, and it did not fit after the recording runs, so it has not run and release 1.2 is not yet released. Release 1.2's build inputs are commit 1cd033b (the RTL of 2e4870b, the flow of 0cee188, the sign-off goals of 60d4e4e and the rows that the recording runs wrote); its release run is `make signoff SIGNOFF_RELEASE=1` from a clean checkout of that commit or a later one that changes only records.
 
 **Release 1.2** is the block's power and area recovery: the same function,
 pins and outlines as release 1.1, with both levels of both steppings rebuilt.
