@@ -26,8 +26,8 @@ resets to 32) with one change from the specification's RTL change list, a
 clock gate in front of each landing SRAM, which sign-off's power report showed
 clocked every cycle while it is accessed in 36% of them; `make rtl-equiv`
 proves the changed unit equal to f517025's. The RTL of release 1.2 is that of
-commit 2e4870b. The layouts follow the analysis of run power-01
-(`runs/power-01-analysis.rst`): repair margins set from a measured comparison
+commit 2e4870b. The layouts follow the analysis of run record power-01
+(in `runs/`): repair margins set from a measured comparison
 of the placement estimate with sign-off's extraction on release 1.1's
 endpoints, the SRAM clock gates hung at the root's branch of the slice's tree,
 hold padding from the kit's delay cells, the port buffers of the data inputs
@@ -96,8 +96,8 @@ the release bars. The release run of 1.1, from a clean checkout of commit a1a802
 `make signoff`) write each stepping's merged GDS, LEF abstract, Liberty at
 SS, TT and FF, final netlist with scan, SPEF, SDC per mode and corner and pin
 order into `build/handoff/a` and `build/handoff/b`, with the slice's views in
-`slice/`; none of them is committed. The integration notes
-(`doc/integration.rst`) say how to read them and list what changes for an
+`slice/`; none of them is committed. The *Monocacy-MCC integration notes*
+say how to read them and list what changes for an
 integrator from release 1.1 to 1.2.
 
 ## Layouts
