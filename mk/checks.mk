@@ -173,4 +173,4 @@ checks:
 	[ $$failed -eq 0 ]
 
 checks-bad: scan-sim-bad slvt-bad utilization-bad channels-bad flat-timing-bad clock-report-bad xprop-bad \
-	compare-steppings-bad rtl-equiv-bad
+	compare-steppings-bad rtl-equiv-bad views-1.1-bad
