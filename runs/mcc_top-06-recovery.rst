@@ -121,7 +121,7 @@ Cells by origin (``scripts/cell_breakdown.py``):
      - 434
      - 704
      - 373
-   * - port buffers (1,340 and 1,376 of them HB3 in release 1.2)
+   * - port buffers (1,339 and 1,376 of them HB3 in release 1.2)
      - 4,331
      - 4,331
      - 4,330
