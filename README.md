@@ -78,7 +78,7 @@ the slices' routed netlists.
 | L2 beats, lookups, slice beats per kcycle | at least 1900, 950, 950 | 2000, 1000, 1000 | 2000, 1000, 1000 | the same RTL | bench |
 | sign-off, level by level | SIGNOFF PASS at every level, release bars | PASS | `mcc_slice` and `mcc_top` SIGNOFF PASS without the release bars; the release run has not run | `mcc_top-b` SIGNOFF PASS without the release bars; the release run has not run | each sign-off |
 
-Sign-off's DRC drew its default windows in the recording runs: 36 of the slice's 70, 216 of the top's 1,078 (stepping A) and 194 of 968 (stepping B), each with 0 violations in the windows drawn. A second draw (`signoff run --only drc --seed 1`) on the slice took 36 windows again, with 0 violations; sign-off does not report which windows two draws share. Second draws on both tops were started and had not finished when this was written, so they give no figure. The windows that no draw took are not checked, and no level is called DRC clean beyond the windows drawn.
+Sign-off's DRC drew its default windows in the recording runs: 36 of the slice's 70, 216 of the top's 1,078 (stepping A) and 194 of 968 (stepping B), each with 0 violations in the windows drawn. A second draw (`signoff run --only drc --seed 1`) ran on every level: 36 windows of the slice, 216 of top A and 194 of top B, each with 0 violations; sign-off does not report which windows two draws share. The windows that no draw took are not checked, and no level is called DRC clean beyond the windows drawn.
 
 ## Sign-off from a clean checkout
 
