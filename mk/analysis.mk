@@ -62,3 +62,40 @@ slack-correlation:
 	python3 scripts/slack_correlation.py $(ANALYSIS_BUILD)/$(ANALYSIS_NAME)-$(CORR_CORNER)-estimate.tsv \
 		$(ANALYSIS_BUILD)/$(ANALYSIS_NAME)-$(CORR_CORNER)-routed.tsv --band $(if $(filter FF,$(CORR_CORNER)),40,60) \
 		--label "$(ANALYSIS_NAME), $(CORR_DELAY_$(CORR_CORNER)) delay at $(CORR_CORNER): "
+
+# The slice's clock tree: the routed tree's buffers by subtree, then the tree
+# rebuilt on the placed slice with the flow's settings, as placed and, with
+# TRACE_REF_ODB (another placed slice, such as release 1.1's 3_place.odb) and
+# TRACE_MATCH (a regular expression on instance names), with the matching
+# registers and clock gates first moved to their places there.
+#
+#   make clock-tree-trace [TRACE_REF_ODB=path TRACE_MATCH=regexp]
+TRACE_REF_ODB ?=
+TRACE_MATCH ?=
+TRACE_RUN = REBUILD_ODB=$(abspath $(SLICE_RESULTS))/3_place.odb REBUILD_SDC=$(abspath $(SLICE_RESULTS))/3_place.sdc \
+	REBUILD_SLOW_LIBS="$(call ASAP7_LIBS,SS) $(SRAM_LIB)" REBUILD_FAST_LIBS="$(call ASAP7_LIBS,FF) $(SRAM_LIB)" \
+	REBUILD_RC=$(CURDIR)/flow/mcc_slice/rc.tcl REBUILD_PRE=$(CURDIR)/flow/mcc_slice/cts_pre.tcl \
+	REBUILD_ARGS="$$($(MAKE) --no-print-directory -s -f flow/mcc_slice/config.mk -f flow/common/print_cts_args.mk print-cts-args)" \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+
+.PHONY: clock-tree-trace
+clock-tree-trace:
+	test -f $(SLICE_RESULTS)/6_final.odb || (echo "clock-tree-trace: no routed slice"; exit 1)
+	mkdir -p $(ANALYSIS_BUILD)
+	CENSUS_ODB=$(abspath $(SLICE_RESULTS))/6_final.odb $(call PNR_SCRIPT,scripts/clock_tree_census.tcl) \
+		> $(ANALYSIS_BUILD)/slice-clock-census.log 2>&1 || { tail -5 $(ANALYSIS_BUILD)/slice-clock-census.log; exit 1; }
+	sed -n '/^clock tree census/,$$p' $(ANALYSIS_BUILD)/slice-clock-census.log
+	$(TRACE_RUN) $(call PNR_SCRIPT,scripts/clock_tree_rebuild.tcl) \
+		> $(ANALYSIS_BUILD)/slice-clock-rebuild.log 2>&1 || { tail -5 $(ANALYSIS_BUILD)/slice-clock-rebuild.log; exit 1; }
+	sed -n '/^clock tree rebuild/,$$p' $(ANALYSIS_BUILD)/slice-clock-rebuild.log | grep -v '^\['
+	if [ -n "$(TRACE_REF_ODB)" ]; then \
+		REBUILD_REF_ODB=$(abspath $(TRACE_REF_ODB)) REBUILD_WRITE_POS=$(abspath $(ANALYSIS_BUILD))/slice-clock-reference.pos \
+			$(call PNR_SCRIPT,scripts/clock_tree_rebuild.tcl) > $(ANALYSIS_BUILD)/slice-clock-reference.log 2>&1 \
+			|| { tail -5 $(ANALYSIS_BUILD)/slice-clock-reference.log; exit 1; }; \
+		grep "^clock tree rebuild" $(ANALYSIS_BUILD)/slice-clock-reference.log; \
+		$(TRACE_RUN) REBUILD_POS=$(abspath $(ANALYSIS_BUILD))/slice-clock-reference.pos REBUILD_MATCH='$(TRACE_MATCH)' \
+			$(call PNR_SCRIPT,scripts/clock_tree_rebuild.tcl) \
+			> $(ANALYSIS_BUILD)/slice-clock-rebuild-moved.log 2>&1 \
+			|| { tail -5 $(ANALYSIS_BUILD)/slice-clock-rebuild-moved.log; exit 1; }; \
+		sed -n '/^clock tree rebuild/,$$p' $(ANALYSIS_BUILD)/slice-clock-rebuild-moved.log | grep -v '^\['; \
+	fi

@@ -201,12 +201,69 @@ of the 70 windows with 0 violations (``runs/signoff-record-0cee188.txt``).
 The picture of the routed slice is ``runs/mcc_slice.png`` (``make
 slice-picture``).
 
+Clock tree size
+---------------
+
+The clock tree has 164 buffers against 110 in release 1.1, with the same
+settings of the tree builder. ``make clock-tree-trace`` counts the routed
+tree's buffers by subtree (the root, or the clock gate that a buffer hangs
+below) and rebuilds the tree on the placed slice (``3_place.odb``) with the
+flow's settings and hooks, as placed and with a group of registers and clock
+gates first moved to their places in another placed slice: here release
+1.1's, from the build of release 1.1's release run (its slice DEF matches
+``runs/release-1.1.md5``). On release 1.2's layout (excerpt)::
+
+   make clock-tree-trace TRACE_REF_ODB=<release 1.1 build>/slice/orfs/results/asap7/mcc_slice/base/3_place.odb TRACE_MATCH='^u_fill_port'
+
+   clock tree census: 164 buffers and inverters below clk
+   subtree                                          buffers  sinks  gates buffer_depth gate_level
+   root                                                  25    342     29            5          -
+   u_fill_port.u_fill_gate.u_icg                         14    310      0            3          2
+   u_rotator.u_beat_gate.u_icg                           13    256      0            3          2
+   u_rotator.u_rotated_gate.u_icg                        13    256      0            3          2
+   u_landing.u_beat_gate.u_icg                           11    269      0            2          2
+   ...
+   clock tree rebuild: as placed
+   clock tree rebuild: 164 clock buffers added
+   ...
+   clock tree rebuild: 319 registers and clock gates matching ^u_fill_port moved to their places in the reference; 0 matching ones have no place there
+   clock tree rebuild: 113 clock buffers added
+   clock tree census: 113 buffers and inverters below clk
+   subtree                                          buffers  sinks  gates buffer_depth gate_level
+   root                                                  28    342     27            5          -
+   u_fill_port.u_fill_gate.u_icg                         10    310      0            2          2
+   u_landing.u_beat_gate.u_icg                            8    269      0            2          2
+   u_rotator.u_beat_gate.u_icg                            7    256      0            2          2
+   u_rotator.u_residue_gate.u_icg                         7    248      0            2          2
+   u_rotator.u_rotated_gate.u_icg                         7    256      0            2          2
+   buffers by cell and name:
+     BUFx12 clkbuf: 14
+     BUFx12 clkbuf_leaf: 99
+
+The rebuild as placed gives the routed tree's 164 buffers, so the trace
+reproduces the flow. With every register and clock gate at its release 1.1
+place (``TRACE_MATCH=.``) the tree has 106 buffers; with only the fill port's
+319 moved back, 113, and the other gated subtrees shrink with it (the
+rotator's from 13 to 7 buffers) although none of their registers moved. The
+same census of release 1.1's routed slice (``CENSUS_ODB`` set to its
+``6_final.odb``) gives 112: the tree's 110 and the two SRAM clock buffers of
+release 1.1, with the fill port's subtree two buffers deep.
+
+The cause is the fill port's placement: its registers drive the slice's
+core-side outputs, which in release 1.2 have no port buffers, so that the
+placer draws them toward their pins. Their subtree then takes a third buffer
+level, and the tree builder, which balances the gated branches against each
+other, deepens the rest with it (the root's 29 gates count the two SRAM gates,
+which join the tree after it is built). The cost is in the power table above:
+the clock tree and gates take 0.645 mW against 0.594 mW, 0.05 mW a slice, 0.4
+mW in the block. It is not reduced in release 1.2; a placement bound holding
+the fill port's registers near their gate, or a gate for each half of them,
+are candidates for a later release, to be judged at the clock tree.
+
 Not checked
 -----------
 
 - The slice's own logic cells (7,042) were not looked at for savings.
-- The clock tree has 164 buffers against 110 in release 1.1, with the same
-  settings of the tree builder; the cause was not traced.
 - Glitch power is not in sign-off's figure (activity from a run without cell
   delays).
 - The SRAM view is typical only, so the SRAM's share of the power and every

@@ -154,6 +154,9 @@ Other targets:
   (`ANALYSIS_LEVEL=slice|top`): the flow-added cells by cause, the power by
   class from sign-off's power report, and the placement estimate of slack
   against sign-off's extraction, as run power-01 used them.
+- `make clock-tree-trace [TRACE_REF_ODB=... TRACE_MATCH=...]`: the slice's
+  clock tree by subtree, and the tree rebuilt on the placed slice as placed
+  and with matching registers moved to their places in another placed slice.
 - `make review-paths`: worst setup slack of the merge loop and the return
   path's stages, placed and routed, for the review table.
 - `make signoff`: every level of both steppings from a clean checkout to GDS
@@ -188,5 +191,5 @@ which tool runs each step.
 - The locked limits plan the slice at 42,000 cells and the top at 32,000, where the requirements say 21,000 and 16,000; the lock is only an upper bound for the size check, so nothing fails.
 - Sign-off's DRC draws a fifth of the windows at each level (above).
 - The SRAM macro has a typical-only timing and power view: every figure that rests on it is marked as an estimate.
-- Not reduced in release 1.2: the top's setup repair buffers (12,771 in stepping A, the placer's repeaters on the spine) and the double hold padding of the core descriptor inputs (in the top's port buffer and in the slice's, each level's budget counting from its own mean arrival). The slice's clock tree holds 164 buffers against 110 in release 1.1, with the same settings; not traced.
+- Not reduced in release 1.2: the top's setup repair buffers (12,771 in stepping A, the placer's repeaters on the spine) and the double hold padding of the core descriptor inputs (in the top's port buffer and in the slice's, each level's budget counting from its own mean arrival). The slice's clock tree holds 164 buffers against 110 in release 1.1 (0.05 mW a slice): traced to the fill port's output registers, which without output port buffers are placed toward their pins: their subtree takes a third buffer level and the tree builder deepens the other gated subtrees with it; rebuilt with only those registers at their release 1.1 places, the tree has 113 buffers (`make clock-tree-trace`, run record mcc_slice-05).
 - Releases 1.0 and 1.1 rebuild from their commits, but their own sign-off now fails the lock check, since the testbench is locked at release 1.1's and their `tb/` is release 1.0's.
