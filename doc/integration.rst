@@ -11,10 +11,17 @@ The port-level contract is the *Monocacy-MCC interface*, and the budgets and
 floorplan are in the *Monocacy-MCC specification*. This note collects what the
 chip around the block must provide, and what it receives.
 
-The block is delivered as release 1.1, which is release 1.0 with one late change made in metal (ECO 1: ``timeout`` resets to 32). Release 1.2, its power and area recovery, is signed off level by level but not yet released (its release run has not run). The sections "Release 1.1" and "Release 1.2"
-below list what changes for an integrator. Unless a section says otherwise,
-the figures here are those of release 1.1, from ``make signoff SIGNOFF_RELEASE=1`` on a clean checkout of
-commit a1a8024 (the release run of 1.1). That run rebuilt release 1.0's
+The block is delivered as release 1.2, its power and area recovery: release
+1.1's function, pins and outlines, with both levels of both steppings rebuilt.
+Release 1.1 was release 1.0 with one late change made in metal (ECO 1:
+``timeout`` resets to 32). The sections "Release 1.1" and "Release 1.2" below
+list what changes for an integrator. Release 1.2 was signed off by ``make
+signoff SIGNOFF_RELEASE=1`` on a clean checkout of commit d0311cb (the release
+run of 1.2), which built the slice and both tops, signed each off with the
+release bars, and built and checked the hand-off views of both steppings. The
+figures in "Release 1.2" are that run's. Unless a section says otherwise, the
+figures elsewhere in this note are those of release 1.1, from the release run
+of 1.1 on a clean checkout of commit a1a8024. That run rebuilt release 1.0's
 layouts byte for byte (runs mcc_slice-04, mcc_top-05 and mcc_top-b-01),
 applied ECO 1 to both tops (run eco1-01), signed off the slice and both ECO'd
 tops with the release bars, and built and checked the hand-off views of both
@@ -418,7 +425,8 @@ Release 1.2 is the block's power and area recovery. Its function at every
 port is release 1.1's, cycle for cycle: the RTL is release 1.1's with ECO 1
 folded in and one change, a clock gate in front of each landing SRAM, proved
 equal to release 1.1's RTL (*Monocacy-MCC specification*, "RTL changes after
-release 1.1"). Both levels of both steppings were rebuilt. For an integrator:
+release 1.1"). Both levels of both steppings were rebuilt. The figures below
+are those of release 1.2's release run (commit d0311cb). For an integrator:
 
 - **Outline and pins.** The hand-off LEFs of both tops and of the slice and
   the pin orders of both steppings are byte-identical to release 1.1's

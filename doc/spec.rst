@@ -270,8 +270,8 @@ Releases
      - 0xFF
      - release 1.0's, with ECO 1 in metal
    * - 1.2 (power and area recovery)
-     - the RTL of 1.1 with ECO 1 folded in (commit f517025) and the changes
-       listed under "RTL changes after release 1.1"
+     - commit d0311cb: the RTL of 1.1 with ECO 1 folded in (commit f517025)
+       and the changes listed under "RTL changes after release 1.1"
      - 32
      - 0xFF
      - both levels of both steppings rebuilt by the flow, with release 1.1's

@@ -266,11 +266,28 @@ causes and fixes.
      - 0
      - 0 (216 of 1,078, 194 of 968 windows)
      - A 46,309 / B 45,950 placed cells; block 100.6 / 100.4 mW
+   * - release-1.2 (clean checkout, release bars)
+     - d0311cb
+     - all: mcc_slice, mcc_top, mcc_top-b
+     - make signoff SIGNOFF_RELEASE=1 from a clean checkout: the layouts of
+       mcc_slice-05 and mcc_top-06 rebuilt byte for byte, SIGNOFF PASS at
+       every level with release 1.2's goals and records, own checks 7 of 7 on
+       each stepping, hand-off of both built and checked, hand-off LEFs and
+       pin orders equal to release 1.1's (signoff-release-d0311cb.txt)
+     - slice +114.6, A +33.9, B +41.2 slack (SS)
+     - 0
+     - slice +1.4, A +6.1, B +6.9 (FF)
+     - layouts of mcc_slice-05 and mcc_top-06
+     - 0 (36 of 70, 216 of 1,078, 194 of 968 windows)
+     - 8,177 / 46,309 / 45,950 placed cells; block 100.6 / 100.4 mW
 
 Release checksums: ``release-1.0.md5`` holds the final DEFs of release 1.0's
 release run (commit fa3e2d8), and ``release-1.1.md5`` those of release 1.1's
 release run (commit a1a8024, ``signoff-release-a1a8024.txt``, "final DEFs,
-md5": the slice and the two ECO'd tops). ``release-1.1-views.md5`` holds the
+md5": the slice and the two ECO'd tops). ``release-1.2.md5`` holds those of
+release 1.2's release run (commit d0311cb, ``signoff-release-d0311cb.txt``,
+"final DEFs, md5": the slice and both tops), for rebuilding it with ``make``
+from a clean checkout of that commit. ``release-1.1-views.md5`` holds the
 checksums of release 1.1's hand-off LEFs (both tops and the slice) and pin
 orders from the same run, under the paths where ``make handoff`` writes a
 later release's, for ``make views-1.1``.

@@ -201,6 +201,16 @@ of the 70 windows with 0 violations (``runs/signoff-record-0cee188.txt``).
 The picture of the routed slice is ``runs/mcc_slice.png`` (``make
 slice-picture``).
 
+Release run
+-----------
+
+``make signoff SIGNOFF_RELEASE=1`` from a clean checkout of commit d0311cb
+(release 1.2's release run, ``runs/signoff-release-d0311cb.txt``) rebuilt
+this run's final DEFs byte for byte (``runs/release-1.2.md5``) and signed
+them off with the release bars: ``mcc_slice`` 29, ``mcc_top`` and
+``mcc_top-b`` 30 checks passed, with the same figures as the recording runs
+above and the record check against their rows passing.
+
 Clock tree size
 ---------------
 

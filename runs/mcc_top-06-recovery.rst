@@ -284,6 +284,16 @@ Flat timing across the hierarchy and the boundary skew (``make checks``):
 The pictures are ``runs/mcc_top.png`` and ``runs/mcc_top-b.png`` (``make
 top-picture``).
 
+Release run
+-----------
+
+``make signoff SIGNOFF_RELEASE=1`` from a clean checkout of commit d0311cb
+(release 1.2's release run, ``runs/signoff-release-d0311cb.txt``) rebuilt
+this run's final DEFs byte for byte (``runs/release-1.2.md5``) and signed
+them off with the release bars: ``mcc_slice`` 29, ``mcc_top`` and
+``mcc_top-b`` 30 checks passed, with the same figures as the recording runs
+above and the record check against their rows passing.
+
 Not checked
 -----------
 

@@ -1,4 +1,4 @@
-# Monocacy-MCC 1.1, with release 1.2 signed off level by level
+# Monocacy-MCC 1.2
 
 Monocacy-MCC is the multicast copy-request coalescer of a GPU processing
 cluster. It takes tile-copy descriptors from eight cores, merges requests for
@@ -17,7 +17,7 @@ the east strip, which a neighbouring block takes, and moves only the `pt_in`
 pins with the edge. Both use the same RTL, synthesized netlist and hardened
 slice.
 
-**Status.** Release 1.1 is the signed-off release. Release 1.2 meets every target of its power and area recovery on the layouts of commit 0cee188: each level ends `SIGNOFF PASS` in a full sign-off run (28 checks at the slice, 29 at each top) with the goals of release 1.2, recorded in `runs/signoff.csv`, and the project's own checks, the equivalence of each routed top, the hand-off check, the stepping comparison, the pin-move table and the comparison of the hand-off LEFs and pin orders with release 1.1's all pass (`runs/signoff-record-0cee188.txt`). Release 1.2 is made only from one `make signoff SIGNOFF_RELEASE=1` from a clean checkout with the release bars; that run takes over two hours, its tops' timing audit alone about two, and it did not fit after the recording runs, so it has not run and release 1.2 is not yet released. Release 1.2's build inputs are commit 1cd033b (the RTL of 2e4870b, the flow of 0cee188, the sign-off goals of 60d4e4e and the rows that the recording runs wrote); its release run is `make signoff SIGNOFF_RELEASE=1` from a clean checkout of that commit or a later one that changes only records.
+**Status.** Release 1.2 is the signed-off release. `make signoff SIGNOFF_RELEASE=1` from a clean checkout of commit d0311cb, its build inputs, ended `make signoff: SIGNED OFF` in 2 hours 15 minutes 40 seconds (`runs/signoff-release-d0311cb.txt`): it built the slice and both tops, whose DEFs equal those of the recording runs on commit 0cee188's layouts byte for byte, and `mcc_slice`, `mcc_top` and `mcc_top-b` each ended `SIGNOFF PASS` with the release bars (29, 30 and 30 checks passed, nothing not run) and the goals of release 1.2, the record check comparing each with release 1.2's own rows in `runs/signoff.csv`; the project's own checks passed 7 of 7 on both steppings, each routed top was proved equal to its RTL, and the hand-off check, the stepping comparison, the pin-move table and the comparison of the hand-off LEFs and pin orders with release 1.1's all passed. Commit d0311cb holds the RTL of 2e4870b, the flow of 0cee188 and the sign-off goals of 60d4e4e; the commits between 1cd033b and it changed only records, documents and a bad-input case of `make checks-bad`. The record of the release is the commit that adds `runs/signoff-release-d0311cb.txt`. At d0311cb, `make signoff` (or `make slice-gds slice-views`, then `make top-gds TOP_STEPPING=a` and `b`) rebuilds DEFs equal to `runs/release-1.2.md5`. Release 1.1 (below) stays buildable from its commit.
 
 **Release 1.2** is the block's power and area recovery: the same function,
 pins and outlines as release 1.1, with both levels of both steppings rebuilt.
@@ -53,7 +53,7 @@ testbench is locked at release 1.1's and their `tb/` is release 1.0's (release
 
 ## Targets and results
 
-Release 1.2's figures come from the recording sign-off runs of its layouts (`signoff run --record`, every check, without the release bars) on the layouts that commit 0cee188 builds, and from `make checks` on the same layouts (`runs/signoff-record-0cee188.txt`; runs mcc_slice-05 and mcc_top-06). Release 1.1's figures come from its release run
+Release 1.2's figures come from its release run, `make signoff SIGNOFF_RELEASE=1` from a clean checkout of commit d0311cb (`runs/signoff-release-d0311cb.txt`: each level's sign-off with the release bars, and `make checks`, the hand-off check and the other steps on the same layouts); they equal those of the recording runs on commit 0cee188's layouts (`runs/signoff-record-0cee188.txt`; runs mcc_slice-05 and mcc_top-06), which built the same DEFs. Release 1.1's figures come from its release run
 (`runs/signoff-release-a1a8024.txt`). Figures marked *estimate* rest on the
 SRAM's timing and power view, which is typical only, or on the slice's
 abstract and timing views at the top; flat timing and the boundary skew read
@@ -76,9 +76,9 @@ the slices' routed netlists.
 | static IR drop | 0.5% slice, 2.5% top, per rail | 0.28%; 1.92% (VSS) | slice 0.23%; top 1.44%; *estimate* | top 1.45%; *estimate* | ir, in each sign-off |
 | channels between slices | at most 12 um, no cells | 10.37 um | 10.37 um, no cells | 10.37 um, no cells | checks (check_channels) |
 | L2 beats, lookups, slice beats per kcycle | at least 1900, 950, 950 | 2000, 1000, 1000 | 2000, 1000, 1000 | the same RTL | bench |
-| sign-off, level by level | SIGNOFF PASS at every level, release bars | PASS | `mcc_slice` and `mcc_top` SIGNOFF PASS without the release bars; the release run has not run | `mcc_top-b` SIGNOFF PASS without the release bars; the release run has not run | each sign-off |
+| sign-off, level by level | SIGNOFF PASS at every level, release bars | PASS | `mcc_slice` and `mcc_top` SIGNOFF PASS with the release bars (29 and 30 passed); `make signoff: SIGNED OFF` | `mcc_top-b` SIGNOFF PASS with the release bars (30 passed) | release run, d0311cb |
 
-Sign-off's DRC drew its default windows in the recording runs: 36 of the slice's 70, 216 of the top's 1,078 (stepping A) and 194 of 968 (stepping B), each with 0 violations in the windows drawn. A second draw (`signoff run --only drc --seed 1`) ran on every level: 36 windows of the slice, 216 of top A and 194 of top B, each with 0 violations; sign-off does not report which windows two draws share. The windows that no draw took are not checked, and no level is called DRC clean beyond the windows drawn.
+Sign-off's DRC drew its default windows in the recording runs and again in the release run: 36 of the slice's 70, 216 of the top's 1,078 (stepping A) and 194 of 968 (stepping B), each with 0 violations in the windows drawn. A second draw (`signoff run --only drc --seed 1`) ran on every level: 36 windows of the slice, 216 of top A and 194 of top B, each with 0 violations; sign-off does not report which windows two draws share. The windows that no draw took are not checked, and no level is called DRC clean beyond the windows drawn.
 
 ## Sign-off from a clean checkout
 
@@ -88,7 +88,7 @@ meanwhile proves each routed top equal to the RTL, compares the steppings,
 builds and checks the hand-off views of both steppings, rebuilds the pin-move
 table from them and runs the project's checks on each stepping, ending with
 one verdict line for each step; `SIGNOFF_RELEASE=1` gives every sign-off run
-the release bars. The release run of 1.1, from a clean checkout of commit a1a8024 (2 hours 1 minute 42 seconds, 7 sign-off threads for each run), ended `make signoff: SIGNED OFF` (`runs/signoff-release-a1a8024.txt`). `make signoff` has not yet run on release 1.2's commits: its steps were run one by one on the layouts of commit 0cee188 (`runs/signoff-record-0cee188.txt`). `make signoff` builds on 4 threads: the slice built on 4 and on 12 threads and the top of stepping A built on 4 and on 6 gave the same DEFs; stepping B's top was built on 6 only.
+the release bars. The release run of 1.1, from a clean checkout of commit a1a8024 (2 hours 1 minute 42 seconds, 7 sign-off threads for each run), ended `make signoff: SIGNED OFF` (`runs/signoff-release-a1a8024.txt`). The release run of 1.2, from a clean checkout of commit d0311cb (2 hours 15 minutes 40 seconds, 7 sign-off threads for each run, an empty HOME), ended `make signoff: SIGNED OFF` (`runs/signoff-release-d0311cb.txt`). `make signoff` builds on 4 threads: the slice built on 4 and on 12 threads and the top of stepping A built on 4 and on 6 gave the same DEFs; stepping B's top built on 6 threads gave the DEF that the release run built on 4.
 
 ## Hand-off
 
@@ -186,7 +186,6 @@ which tool runs each step.
 
 ## Open items
 
-- Release 1.2's release run: `make signoff SIGNOFF_RELEASE=1` from a clean checkout of its build inputs has not run (see "Status"); until it ends `SIGNED OFF`, release 1.1 stays the signed-off release.
 - Mutant survivors, unchanged: `rtl/mcc_rotator.sv` line 93 at the top (the copy start held at 1 in the logic of `reads_done_q`, which changes only fill bytes whose mask bit is clear, which the interface leaves undefined), and `rtl/mcc_desc_queue.sv` line 206 in the slice's draw (mutants 11 and 98, slot numbers 20 to 31, which no input within the interface reaches). The mutant bars pass with them.
 - The locked limits plan the slice at 42,000 cells and the top at 32,000, where the requirements say 21,000 and 16,000; the lock is only an upper bound for the size check, so nothing fails.
 - Sign-off's DRC draws a fifth of the windows at each level (above).
