@@ -196,7 +196,9 @@ The full recording run ended ``SIGNOFF PASS mcc_slice: 28 passed`` (frozen,
 antenna, rebuilt, levels, faults and record not applicable; record wrote 15
 figures), with the goals ``placed_cells`` 8,177 (at most 8,200) and
 ``die_area_um2`` 6,123.6 (at most 6,124), static IR drop 0.23%, and DRC on 36
-of the 70 windows with 0 violations (``runs/signoff-record-0cee188.txt``).
+of the 70 windows with 0 violations (``runs/signoff-record-0cee188.txt``);
+second and third draws (seeds 1 and 2) of 36 windows each also gave 0
+violations.
 
 The picture of the routed slice is ``runs/mcc_slice.png`` (``make
 slice-picture``).

@@ -253,7 +253,7 @@ Timing at sign-off (ps):
 n.r.: not in release 1.1's records, which give the worst setup (SS) and hold
 (FF) alone. DRC drew 216 of 1,078 windows (A) and 194 of 968 (B), 0
 violations in each; a second draw (seed 1) of as many windows gave 0
-violations on both.
+violations on both, and a third (seed 2, on the release run's layouts) too.
 
 Flat timing across the hierarchy and the boundary skew (``make checks``):
 

@@ -78,7 +78,7 @@ the slices' routed netlists.
 | L2 beats, lookups, slice beats per kcycle | at least 1900, 950, 950 | 2000, 1000, 1000 | 2000, 1000, 1000 | the same RTL | bench |
 | sign-off, level by level | SIGNOFF PASS at every level, release bars | PASS | `mcc_slice` and `mcc_top` SIGNOFF PASS with the release bars (29 and 30 passed); `make signoff: SIGNED OFF` | `mcc_top-b` SIGNOFF PASS with the release bars (30 passed) | release run, d0311cb |
 
-Sign-off's DRC drew its default windows in the recording runs and again in the release run: 36 of the slice's 70, 216 of the top's 1,078 (stepping A) and 194 of 968 (stepping B), each with 0 violations in the windows drawn. A second draw (`signoff run --only drc --seed 1`) ran on every level: 36 windows of the slice, 216 of top A and 194 of top B, each with 0 violations; sign-off does not report which windows two draws share. The windows that no draw took are not checked, and no level is called DRC clean beyond the windows drawn.
+Sign-off's DRC drew its default windows in the recording runs and again in the release run: 36 of the slice's 70, 216 of the top's 1,078 (stepping A) and 194 of 968 (stepping B), each with 0 violations in the windows drawn. A second draw (`signoff run --only drc --seed 1`) ran on every level: 36 windows of the slice, 216 of top A and 194 of top B, each with 0 violations; a third (`--seed 2`, on the release run's layouts) drew as many on each level, again with 0 violations (`runs/signoff-release-d0311cb.txt`). Sign-off does not report which windows the draws share. The windows that no draw took are not checked, and no level is called DRC clean beyond the windows drawn.
 
 ## Sign-off from a clean checkout
 
