@@ -380,8 +380,12 @@ settings otherwise:
 Plan
 ----
 
-Each fix at its cause, with the saving expected from the trials above, the
-goals written into the sign-off configurations before the layout runs:
+Each fix at its cause, with the saving expected from the trials above. The
+block targets (5% less power and 10% fewer placed cells than release 1.1) were
+fixed before any work; the goals that split them between the levels were
+committed (60d4e4e) after the final layouts that they bound had been built and
+counted (8aae3cb, the slice at 8,177 cells; 0cee188, the top at 46,309), not
+before them as that commit says. No target moved:
 
 .. list-table::
    :header-rows: 1

@@ -99,8 +99,9 @@ load_ff = 4.0
 
 # Release 1.2's power and area recovery: the slice's share of the block's
 # placed-cell target (the top's own cells plus eight slices at most 113,272 in
-# stepping A and 112,199 in stepping B), set from the plan before the layout
-# runs (run record power-01, "Plan")
+# stepping A and 112,199 in stepping B), from the plan of run record power-01
+# ("Plan"), committed after the layouts that it bounds had been built and
+# counted; the block targets were fixed before any work
 [[goal]]
 figure = "placed_cells"
 max = 8200

@@ -18,8 +18,9 @@ gds = "build/top/orfs/results/asap7/mcc_top/$stepping/6_final.gds"
 figure = "die_area_um2"
 max = 95682.5
 
-# Release 1.2's power and area recovery, set from the plan before the layout
-# runs (run record power-01, "Plan"): block power at TT at most 122.5 mW, 5%
+# Release 1.2's power and area recovery, from the plan of run record power-01
+# ("Plan"), committed after the layouts that it bounds had been built and
+# counted; the block targets were fixed before any work: block power at TT at most 122.5 mW, 5%
 # under release 1.1's 128.9 mW, and the top's share of the block's placed-cell
 # target, 46,550 + 8 x 8,200 = 112,150 of at most 112,199
 [[goal]]

@@ -130,8 +130,10 @@ export SRAM_CLOCK_GATE = ICGx5_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SLICE_FLOW)/cts_post.tcl
 # The margin follows the measured loss of hold slack from the placement
-# estimate to sign-off's extraction on the same endpoints (at most 9 to 12 ps
-# at the fast corner, run record mcc_slice-05), so that the repair after the
+# estimate to sign-off's extraction on the same endpoints (at most 9.1 ps at
+# the fast corner on release 1.1's routed slice, run records power-01 and
+# mcc_slice-05; the wire from scan_in[0], which lost 23.4 ps, has its own
+# uncertainty below), so that the repair after the
 # tree alone meets hold and the repair at global routing, which added four
 # buffers for each endpoint that it touched, is left out.
 export HOLD_SLACK_MARGIN ?= 10
