@@ -97,11 +97,16 @@ output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-# Release 1.2's power and area recovery: the slice's share of the block's
-# placed-cell target (the top's own cells plus eight slices at most 113,272 in
-# stepping A and 112,199 in stepping B), from the plan of run record power-01
-# ("Plan"), committed after the layouts that it bounds had been built and
-# counted; the block targets were fixed before any work
+# Release 1.3, the 1.1 GHz speed grade, committed before the layout runs of
+# its plan (run record speed-01): the functional clock at 909 ps, and the
+# slice's share of the block's placed-cell target (the top's own cells plus
+# eight slices at most 117,311 in stepping A and 116,934 in stepping B, 5%
+# above release 1.2). Release 1.2's slice times at +23.6 ps at 909 ps and has
+# 305 setup repair buffers, so 8,400 leaves 2.7% for its repair at 909 ps.
+[[goal]]
+figure = "period_ns"
+max = 0.909
+
 [[goal]]
 figure = "placed_cells"
-max = 8200
+max = 8400

@@ -18,15 +18,19 @@ gds = "build/top/orfs/results/asap7/mcc_top/$stepping/6_final.gds"
 figure = "die_area_um2"
 max = 95682.5
 
-# Release 1.2's power and area recovery, from the plan of run record power-01
-# ("Plan"), committed after the layouts that it bounds had been built and
-# counted; the block targets were fixed before any work: block power at TT at most 122.5 mW, 5%
-# under release 1.1's 128.9 mW, and the top's share of the block's placed-cell
-# target, 46,550 + 8 x 8,200 = 112,150 of at most 112,199
+# Release 1.3, the 1.1 GHz speed grade, committed before the layout runs of
+# its plan (run record speed-01): the functional clock at 909 ps; block power
+# at TT at most 108.4 mW (the SRAMs' 40.0 mW allowance plus 1.1 times release
+# 1.2's other 60.4 mW, and 3% for the closure); and the top's share of the
+# block's placed-cell target, 49,700 + 8 x 8,400 = 116,900 of at most 116,934.
+[[goal]]
+figure = "period_ns"
+max = 0.909
+
 [[goal]]
 figure = "power_mw"
-max = 122.5
+max = 108.4
 
 [[goal]]
 figure = "placed_cells"
-max = 46550
+max = 49700

@@ -1,6 +1,6 @@
 # mcc_slice functional mode
 
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period 909 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

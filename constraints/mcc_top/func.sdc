@@ -1,7 +1,7 @@
 # mcc_top functional mode (times in ps, loads in fF)
 
 # clocks
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period 909 [get_ports clk]
 create_clock -name ref_clk -period 20000 [get_ports ref_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -59,7 +59,7 @@ set_input_delay {*}$ref_outside -max 10000 [get_ports ref_rst_n]
 set_input_delay {*}$ref_outside -min 0 [get_ports ref_rst_n]
 
 # Scan ports carry nothing in this mode, and the specification gives them no budget
-# here. A tenth of the period is left outside, so that the chains of the far slices,
+# here. 100 ps, about a tenth of the period, is left outside, so that the chains of the far slices,
 # which cross the die to the west edge, close in this mode as well as in shift.
 # Chain 7 holds the ref_clk flops and is timed on that clock.
 set clk_scan_in {}
@@ -80,5 +80,5 @@ set_output_delay {*}$ref_outside -min 0 [get_ports {scan_out[7]}]
 
 # The time base toggle and running flag cross into clk through two-flop
 # synchronizers. Their skew is bounded to one clk period, and hold does not apply.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks clk]
