@@ -8,9 +8,10 @@ SLICE_SDC := constraints/mcc_slice/func.sdc
 SLICE_CONFIG := $(CURDIR)/flow/mcc_slice/config.mk
 SLICE_TOML := signoff/mcc_slice.toml
 
-# kit views for synthesis and the checks: slow corner, LVT and RVT
+# kit views for synthesis and the checks: slow corner, LVT, RVT and SLVT (SLVT
+# barred in synthesis, below)
 ASAP7 := $(FLOW_HOME)/platforms/asap7
-SLICE_VT := L R
+SLICE_VT := L R SL
 # $(call ASAP7_LIBS,SS|TT|FF)
 ASAP7_LIBS = $(foreach vt,$(SLICE_VT),\
 	$(ASAP7)/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
@@ -26,7 +27,8 @@ SRAM_LEF := $(ASAP7)/lef/fakeram7_64x256.lef
 
 # Synthesis maps to plain flip-flops with a scan twin; the swap after the
 # floorplan makes them scan flops.
-SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
+# SLVT cells are loaded but barred: only the swap after the clock tree uses them.
+SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* *_ASAP7_75t_SL
 
 # synthesis
 SLICE_NETLIST := $(SLICE_BUILD)/synth/mcc_slice.v

@@ -20,7 +20,8 @@ TOP_SLICE_PORT_CLOCK_SLOW ?= $(TOP_SLICE_VIEWS)/mcc_slice_slow.port_clock
 TOP_SLICE_GDS ?= $(TOP_SLICE_VIEWS)/mcc_slice.gds
 
 TOP_ASAP7 := $(FLOW_HOME)/platforms/asap7
-TOP_VT := L R
+# SLVT views loaded everywhere, barred in synthesis (TOP_DONT_USE)
+TOP_VT := L R SL
 TOP_SS_LIBS = $(foreach vt,$(TOP_VT),\
 	$(TOP_ASAP7)/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
 	$(TOP_ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
@@ -32,7 +33,8 @@ TOP_LEFS = $(TOP_ASAP7)/lef/asap7_tech_1x_201209.lef \
 
 # Synthesis maps to plain flip-flops that have a scan twin; the swap after the
 # floorplan makes them scan flops.
-TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
+# SLVT cells are loaded but barred: only the swap after the clock tree uses them.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* *_ASAP7_75t_SL
 
 # synthesis
 TOP_NETLIST := $(TOP_BUILD)/synth/mcc_top.v

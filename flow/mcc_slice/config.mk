@@ -14,13 +14,15 @@ export VERILOG_FILES = $(PROJECT_ROOT)/rtl/mcc_slice.sv
 export SDC_FILE = $(PROJECT_ROOT)/constraints/mcc_slice/func.sdc
 export SLICE_SDC = $(SDC_FILE)
 export CORNER = WC
-export ASAP7_USE_VT = LVT RVT
+# LVT first, so flops and clock buffers are LVT. SLVT is loaded in every step
+# and barred in all but the swap after the tree (SLVT_SWAP_*, below).
+export ASAP7_USE_VT = LVT RVT SLVT
 
 # The flow leaves scan_en free so that shift paths get hold repair (see func.sdc).
 export FLOW_SCAN_FREE = 1
 
 # DFFHQx4 has no scan twin. Scan flops and clock gates stay free for sizing.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN*
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* *_ASAP7_75t_SL
 
 # macros
 export SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
@@ -144,7 +146,12 @@ export SKIP_INCREMENTAL_REPAIR ?= 1
 export SCAN_IN_HOLD_UNCERTAINTY ?= 30
 # Hold padding may take the kit's delay cells, one of which gives the delay of
 # two or three buffers (cts_post.tcl).
-export HOLD_DELAY_CELLS ?= HB*
+export HOLD_DELAY_CELLS ?= HB*_ASAP7_75t_L HB*_ASAP7_75t_R
+# SLVT on the setup paths that need it, after the tree and before repair
+# (flow/common/slvt_swap.tcl): up to the setup margin, chosen by the slack
+# gained per cell swapped, within a share well under the 25% limit
+export SLVT_SWAP_MARGIN ?= $(SETUP_SLACK_MARGIN)
+export SLVT_SWAP_MAX_SHARE ?= 10
 # The port buffers of the data inputs, whose budgets give no minimum delay, are
 # delay cells that carry each bit's hold delay (cts_post.tcl).
 export PORT_DELAY_INPUTS ?= beat_data* core_req_desc*

@@ -176,6 +176,9 @@ if {$::env(HOLD_DELAY_CELLS) ne ""} {
     unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 }
 
+# SLVT on the setup paths that need it, before the hold repair
+source $::env(FLOW_COMMON)/slvt_swap.tcl
+
 # repair
 repair_timing_helper
 if {[llength $scan_in_clocks]} {

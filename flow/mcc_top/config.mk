@@ -29,15 +29,16 @@ export SLICE_GDS ?= $(PROJECT_DIR)/build/slice/abstract/mcc_slice.gds
 export ADDITIONAL_LEFS = $(SLICE_LEF)
 export ADDITIONAL_GDS = $(SLICE_GDS)
 
-# cells: LVT first, so flops and clock buffers are LVT; SLVT is left out
-export ASAP7_USE_VT = LVT RVT
+# cells: LVT first, so flops and clock buffers are LVT. SLVT is loaded in every
+# step and barred in all but the swap after the tree (SLVT_SWAP_*, below).
+export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_LIB_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_LIB_FAST)
 export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/rc.tcl
 # DFFHQx4 has no scan twin. Scan flops and clock gates stay free for sizing.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN*
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* *_ASAP7_75t_SL
 
 # floorplan: the die follows from the slice outline (outline.tcl)
 export DIE_AREA := $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl $(SLICE_LEF) $(STEPPING) die)
@@ -65,6 +66,8 @@ export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 # placement
 export PLACE_DENSITY = 0.50
 export TABLE_DENSITY = 0.40
+# density of the L2 request queues' regions beside their ports (place_units.tcl)
+export L2_QUEUE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS = 1
@@ -92,6 +95,13 @@ export CTS_ARGS = -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
 export CLOCK_BALANCE_SCENE = slow
 export CLOCK_SLICE_TOLERANCE = 5
 export CLOCK_SLICE_BUFFERS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L
+# The registers and clock gates behind these inputs, on each leaf net where they
+# stand more than the tolerance (ps) ahead of the mean clock arrival, get a buffer
+# of one of the sizes above that delays them most without taking them more than
+# the limit (ps) past the mean; sign-off allows 30 (clock_ports.tcl).
+export CLOCK_LATE_PORTS = l2_*_req_ready
+export CLOCK_LATE_TOLERANCE = 5
+export CLOCK_LATE_LIMIT = 24
 
 # repair after the tree
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -106,7 +116,7 @@ export HOLD_SLACK_MARGIN ?= 10
 export PORT_HOLD_UNCERTAINTY ?= 18
 # Hold padding may take the kit's delay cells, one of which gives the delay of
 # two or three buffers (cts_post.tcl).
-export HOLD_DELAY_CELLS ?= HB*
+export HOLD_DELAY_CELLS ?= HB*_ASAP7_75t_L HB*_ASAP7_75t_R
 # The port buffers of the L2 return, pass-through and core descriptor inputs,
 # whose budgets give no minimum delay, are delay cells that carry each bit's
 # hold delay
@@ -117,6 +127,11 @@ export PORT_DELAY_CELL ?= HB3xp67_ASAP7_75t_R
 # entries' clock gates against the placement estimate (-5.8 ps after routing
 # at SS with no margin), so setup is repaired with this much to spare.
 export SETUP_SLACK_MARGIN ?= 20
+# SLVT on the setup paths that need it, after the tree and before repair
+# (flow/common/slvt_swap.tcl): up to the setup margin, chosen by the slack
+# gained per cell swapped, within a share well under the 25% limit
+export SLVT_SWAP_MARGIN ?= $(SETUP_SLACK_MARGIN)
+export SLVT_SWAP_MAX_SHARE ?= 10
 
 # routing: M1-M7 for signals; M8 and M9 carry the power mesh
 # The repair at global route buffers every net into or over a slice against

@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 source [file join [file dirname $::env(TOP_OUTLINE_SCRIPT)] clock_balance.tcl]
+source [file join [file dirname $::env(TOP_OUTLINE_SCRIPT)] clock_ports.tcl]
 read_sdc $::env(TOP_SDC)
 
 # The port buffers were held through the placement's own repair, so their sizes
@@ -33,6 +34,9 @@ source $::env(FLOW_COMMON)/port_delay_cells.tcl
 if {$::env(HOLD_DELAY_CELLS) ne ""} {
   unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 }
+# SLVT on the setup paths that need it, before the hold repair
+source $::env(FLOW_COMMON)/slvt_swap.tcl
+
 repair_holding_port_buffers
 unset_clock_uncertainty -hold $port_registers
 detailed_placement

@@ -68,6 +68,43 @@ set table [concat [cells_named $block u_pending.*] [cells_named $block u_lookup_
 set table [concat $table [fan_in_cone $table]]
 guide $block pending_table INCLUSIVE [spine_box $block $table $table_x $::env(TABLE_DENSITY) $spine] $table
 
+# Each L2 request queue sits in the west strip beside its port's pins, at the strip's
+# north end for port 0 and its south end for port 1. Its ready input, 550 ps after
+# the clock by the port's budget, steers the queue's pop, count and entry clock gates
+# in the cycle it arrives; placed by the data flow toward the pending table, the queue
+# stood 85 um from its pins and the ready input lost about 55 ps on that wire (run
+# record speed-01). The box is as wide as the strip and as tall as the queue's cells
+# need at the density, centred on its pins' span and held inside the core.
+lassign [dict get $plan west_strip] strip_x0 strip_y0 strip_x1 strip_y1
+foreach port {0 1} {
+  set queue [cells_named $block u_l2_req_${port}.*]
+  set queue [concat $queue [fan_in_cone $queue]]
+  set grouped {}
+  foreach inst $queue {
+    if {[$inst getGroup] eq "NULL"} { lappend grouped $inst }
+  }
+  set pin_y {}
+  foreach bterm [$block getBTerms] {
+    if {![string match l2_${port}_req_* [$bterm getName]]} continue
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      lappend pin_y [$block dbuToMicrons [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {![llength $pin_y]} {
+    error "place: no pins l2_${port}_req_*"
+  }
+  set area 0.0
+  foreach inst $grouped {
+    set master [$inst getMaster]
+    set area [expr {$area + [$block dbuToMicrons [$master getWidth]] * [$block dbuToMicrons [$master getHeight]]}]
+  }
+  set height [expr {$area / ($::env(L2_QUEUE_DENSITY) * ($strip_x1 - $strip_x0))}]
+  set centre [expr {([tcl::mathfunc::min {*}$pin_y] + [tcl::mathfunc::max {*}$pin_y]) / 2}]
+  set y0 [expr {max($strip_y0, min($strip_y1 - $height, $centre - $height / 2))}]
+  guide $block l2_request_$port INCLUSIVE [list $strip_x0 $y0 $strip_x1 [expr {$y0 + $height}]] $grouped
+}
+
 # The spine register stands about 170 um from the west edge, so that no stage of the
 # return path has more than about 270 um of wire.
 set spine_register [concat [cells_named $block u_xbar.spine_*] [cells_named $block u_xbar.gen_spine*]]
