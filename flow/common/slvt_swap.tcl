@@ -12,8 +12,9 @@
 # up to SLVT_SWAP_STEP percent of the candidates a round, and the next round
 # times the result. It stops when no endpoint is below the margin, when a round
 # gains nothing, after SLVT_SWAP_ROUNDS rounds, or at SLVT_SWAP_MAX_SHARE
-# percent of the level's standard cells. Clock tree cells, clock gates and
-# cells held dont_touch (the port buffers) are left alone.
+# percent of the level's standard cells. Clock tree buffers and cells held
+# dont_touch are left alone; a clock gate or register is a candidate only as
+# the endpoint of a path, for its setup time.
 
 set slvt_margin [expr {[info exists ::env(SLVT_SWAP_MARGIN)] ? $::env(SLVT_SWAP_MARGIN) : 0.0}]
 set slvt_gain [expr {[info exists ::env(SLVT_SWAP_GAIN)] ? $::env(SLVT_SWAP_GAIN) : 0.15}]
@@ -110,6 +111,20 @@ for {set round 1} {$round <= $slvt_rounds} {incr round} {
                 }
             }
             set previous $arrival
+        }
+        # The endpoint's own cell: a clock gate's enable setup falls from 46 ps
+        # in LVT to 39 in SLVT (ICGx5 at SS), a register's setup a little.
+        set end_pin [get_property $end endpoint]
+        if {![get_property $end_pin is_port]} {
+            set name [get_full_name [get_cells -of_objects $end_pin]]
+            set inst [$slvt_block findInst $name]
+            if {$inst ne "NULL" && ![$inst isDoNotTouch] && ![[$inst getMaster] isBlock]} {
+                set twin [slvt_twin_name [[$inst getMaster] getName]]
+                if {$twin ne "" && [[ord::get_db] findMaster $twin] ne "NULL"} {
+                    set gain [expr {[string match ICG* [[$inst getMaster] getName]] ? 7.0 : 3.0}]
+                    lappend gains $name $gain
+                }
+            }
         }
         # each cell's share of what this endpoint still needs
         set total 0.0

@@ -28,3 +28,5 @@ foreach inst [$block getInsts] {
     $iterm disconnect
 }
 utl::info FLW 951 "clock tree: [llength $::sram_clock_pins] SRAM clock pins or their clock gates' held apart"
+
+source $::env(FLOW_COMMON)/clock_gate_vt.tcl

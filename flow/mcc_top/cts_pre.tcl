@@ -1,3 +1,5 @@
+source $::env(FLOW_COMMON)/clock_gate_vt.tcl
+
 # Clock trunk along the spine, ahead of the tree builder
 #
 # clk enters on the west edge at the spine's middle. A chain of repeaters carries
