@@ -6,6 +6,8 @@
 #   make cell-causes [ANALYSIS_LEVEL=slice|top] [TOP_STEPPING=a|b]
 #   make power-breakdown [ANALYSIS_LEVEL=slice|top] [TOP_STEPPING=a|b]
 #   make slack-correlation [ANALYSIS_LEVEL=slice|top] [TOP_STEPPING=a|b] [CORR_CORNER=FF|SS]
+#   make path-classes [ANALYSIS_LEVEL=slice|top] [TOP_STEPPING=a|b] [PATHS_SLACK_PS=100]
+#   make repair-classes [ANALYSIS_LEVEL=slice|top] [TOP_STEPPING=a|b]
 
 ANALYSIS_LEVEL ?= slice
 ANALYSIS_BUILD := build/analysis
@@ -99,3 +101,28 @@ clock-tree-trace:
 			|| { tail -5 $(ANALYSIS_BUILD)/slice-clock-rebuild-moved.log; exit 1; }; \
 		sed -n '/^clock tree rebuild/,$$p' $(ANALYSIS_BUILD)/slice-clock-rebuild-moved.log | grep -v '^\['; \
 	fi
+
+# Setup paths by class on sign-off's own layout database and SS extraction
+# (OpenROAD reads sign-off's database), and the routed DEF's setup repair
+# buffers by the class of the paths they sit on (run record speed-01)
+PATHS_SLACK_PS ?= 100
+PATHS_LEVEL_slice := slice
+PATHS_LEVEL_top := top
+PATHS_LIBS_slice = $(ASAP7_SS_LIBS) $(SRAM_LIB)
+PATHS_LIBS_top = $(TOP_SS_LIBS) $(abspath $(TOP_SLICE_LIB_SLOW))
+PATHS_SDC_slice := constraints/mcc_slice/func.sdc
+PATHS_SDC_top := constraints/mcc_top/func.sdc
+.PHONY: path-classes repair-classes
+path-classes:
+	test -f $(ANALYSIS_SIGNOFF)/parasitics/SS.spef || (echo "path-classes: no SS extraction in $(ANALYSIS_SIGNOFF)"; exit 1)
+	mkdir -p $(ANALYSIS_BUILD)
+	PATHS_LIBS="$(PATHS_LIBS_$(ANALYSIS_LEVEL))" PATHS_ODB=$(ANALYSIS_SIGNOFF)/layout/final.odb \
+	PATHS_SPEF=$(ANALYSIS_SIGNOFF)/parasitics/SS.spef PATHS_SDC=$(PATHS_SDC_$(ANALYSIS_LEVEL)) \
+	PATHS_SLACK_PS=$(PATHS_SLACK_PS) PATHS_OUT=$(ANALYSIS_BUILD)/$(ANALYSIS_NAME)-paths.tsv \
+	openroad -exit scripts/path_classes.tcl > $(ANALYSIS_BUILD)/$(ANALYSIS_NAME)-paths.log 2>&1 \
+		|| { tail -5 $(ANALYSIS_BUILD)/$(ANALYSIS_NAME)-paths.log; exit 1; }
+	python3 scripts/path_classes.py paths $(ANALYSIS_BUILD)/$(ANALYSIS_NAME)-paths.tsv --level $(ANALYSIS_LEVEL)
+
+repair-classes:
+	test -f $(ANALYSIS_ODB:.odb=.def) || (echo "repair-classes: no routed $(ANALYSIS_LEVEL)"; exit 1)
+	python3 scripts/path_classes.py repairs $(ANALYSIS_ODB:.odb=.def) --level $(ANALYSIS_LEVEL)
