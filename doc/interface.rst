@@ -20,7 +20,7 @@ Clocks and resets
      - description
    * - ``clk``
      - in
-     - 1.0 GHz. Every port but ``ref_clk`` and ``ref_rst_n`` is sampled and driven on its rising edge.
+     - 1.1 GHz (909 ps) from release 1.3, 1.0 GHz in releases 1.0 to 1.2. Every port but ``ref_clk`` and ``ref_rst_n`` is sampled and driven on its rising edge.
    * - ``ref_clk``
      - in
      - 50 MHz, asynchronous to ``clk``. Only used as the time base of the entry timers.
@@ -443,7 +443,11 @@ the crossbar, and its tag may be issued again from the next cycle.
 Timers. The time base makes one tick per ``ref_clk`` period. A gathering
 entry's timer counts ticks from allocation and has expired once it reaches
 ``timeout``. While ``ref_rst_n`` is seen asserted, or when no tick has come for
-64 cycles of ``clk``, every timer counts as expired.
+64 cycles of ``clk``, every timer counts as expired. The timers count
+``ref_clk`` periods, so a timeout lasts the same time at either speed grade and
+takes 10% more ``clk`` cycles at 1.1 GHz: the reset value of 32 is 640 ns, 640
+cycles at 1.0 GHz and 704 at 1.1 GHz. The 64 cycles without a tick span 64 ns,
+3.2 ``ref_clk`` periods, at 1.0 GHz and 58.2 ns, 2.9 periods, at 1.1 GHz.
 
 Where requests meet
 -------------------

@@ -10,7 +10,9 @@ shared-memory rows, writes them into its core's shared memory and reports when a
 barrier phase is complete. A 288-bit bus that belongs to the neighbouring
 clusters crosses the block through two flop stages.
 
-The block is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
+The block is built in ASAP7 for 1.1 GHz (909 ps) at the slow corner (SS, 0.63 V,
+100 C) from release 1.3, its speed grade; releases 1.0 to 1.2 are built for
+1.0 GHz.
 What is seen at the ports and in the configuration registers, with the outcome
 wherever requests meet, is specified in the *Monocacy-MCC interface* and is not
 repeated here. This document gives the structure behind the ports and the
@@ -276,6 +278,12 @@ Releases
      - 0xFF
      - both levels of both steppings rebuilt by the flow, with release 1.1's
        outlines and pins
+   * - 1.3 (1.1 GHz speed grade; not yet made)
+     - release 1.2's RTL (commit 2e4870b), unchanged; constraints at 909 ps
+     - 32
+     - 0xFF
+     - both levels of both steppings rebuilt by the flow at 909 ps, with
+       release 1.2's outlines and pins
 
 Release 1.1 changed one thing: ``timeout`` resets to 32 ``ref_clk`` periods
 (*Monocacy-MCC interface*, "Configuration packets"). It was made as an ECO on
@@ -462,6 +470,11 @@ of clock to output and 20 ps of setup, which leaves 870 ps. The 5% derate takes
 about 40 ps of that, and the wires inside the table (about 60 um across) about
 50 ps, so about 780 ps remain. An LVT gate with a fanout of three takes about
 30 ps at SS, so the loop has room for about 26 gate levels.
+
+At 909 ps (release 1.3) about 690 ps remain, room for about 23 LVT gate levels,
+and the loop's worst paths are 20 to 24 cells deep (run record speed-01). The
+flow makes SLVT the cells on the paths that need it, after the clock tree
+(``flow/common/slvt_swap.tcl``): an SLVT gate is about 15% faster at SS.
 
 .. list-table::
    :header-rows: 1
@@ -679,7 +692,8 @@ Clocks, modes and crossings
      - ``shift``
      - use
    * - ``clk``
-     - 1.0 GHz (1000 ps)
+     - 1.1 GHz (909 ps) from release 1.3; 1.0 GHz (1000 ps) in releases 1.0
+       to 1.2
      - 100 MHz
      - all logic but the time base's ``ref_clk`` side
    * - ``ref_clk``
