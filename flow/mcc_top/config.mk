@@ -114,6 +114,15 @@ export HOLD_SLACK_MARGIN ?= 10
 # hold uncertainty at the registers behind the pass-through and L2 inputs, for
 # the repair after the tree only (cts_post.tcl)
 export PORT_HOLD_UNCERTAINTY ?= 18
+# The pass-through's east stage registers take their own. In stepping B, whose
+# pt_in pins and east stage move west with the edge, five of them lost 25 ps of
+# hold from the flow's estimate to sign-off's extraction at FF at 909 ps and
+# missed by up to 4.7 ps (run record speed-02); stepping A's met hold there.
+ifeq ($(STEPPING),b)
+export PASS_HOLD_UNCERTAINTY ?= 28
+else
+export PASS_HOLD_UNCERTAINTY ?= $(PORT_HOLD_UNCERTAINTY)
+endif
 # Hold padding may take the kit's delay cells, one of which gives the delay of
 # two or three buffers (cts_post.tcl).
 export HOLD_DELAY_CELLS ?= HB*_ASAP7_75t_L HB*_ASAP7_75t_R

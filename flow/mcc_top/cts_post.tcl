@@ -17,13 +17,18 @@ repair_design
 # later against that register at the fast corner than the placement estimate
 # gives, so their clock pins carry a hold uncertainty of PORT_HOLD_UNCERTAINTY, in
 # place of the SDC's, while the flow repairs.
+# The pass-through's registers take PASS_HOLD_UNCERTAINTY (see config.mk).
 set port_registers {}
-foreach pin [get_fanout -from [get_ports {pt_in* l2_*}] -endpoints_only -flat] {
-  lappend port_registers {*}[get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "name == CLK"]
+foreach {ports uncertainty} [list {pt_in*} $::env(PASS_HOLD_UNCERTAINTY) {l2_*} $::env(PORT_HOLD_UNCERTAINTY)] {
+  set registers {}
+  foreach pin [get_fanout -from [get_ports $ports] -endpoints_only -flat] {
+    lappend registers {*}[get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "name == CLK"]
+  }
+  set registers [lsort -unique $registers]
+  set_clock_uncertainty -hold $uncertainty $registers
+  lappend port_registers {*}$registers
+  puts "repair: [llength $registers] registers behind $ports at $uncertainty ps of hold uncertainty"
 }
-set port_registers [lsort -unique $port_registers]
-set_clock_uncertainty -hold $::env(PORT_HOLD_UNCERTAINTY) $port_registers
-puts "repair: [llength $port_registers] registers behind input ports at $::env(PORT_HOLD_UNCERTAINTY) ps of hold uncertainty"
 
 # the data inputs' port buffers as delay cells
 source $::env(FLOW_COMMON)/port_delay_cells.tcl
