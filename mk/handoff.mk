@@ -54,14 +54,33 @@ pin-moves:
 # The hand-off LEFs (both tops and the slice) and pin orders of both steppings
 # equal release 1.1's: runs/release-1.1-views.md5 holds the checksums of
 # release 1.1's files (its release run, commit a1a8024) under the paths where
-# make handoff writes them. The bad case alters one checksum.
+# make handoff writes them. A top that holds SLVT cells has one obstruction
+# more in its abstract, the SLVT implant layers (SLVTN, SLVTP) over its
+# outline: such a LEF passes only if it equals release 1.1's once those four
+# lines are taken out, and the line says so. The bad case alters one checksum.
+VIEWS_WITHOUT_SLVT = sed '/^    LAYER SLVT[NP] ;$$/,+1d'
+VIEWS_MD5 ?= runs/release-1.1-views.md5
 .PHONY: views-1.1 views-1.1-bad
 views-1.1:
-	md5sum -c runs/release-1.1-views.md5
+	@status=0; while read -r sum file; do \
+		if [ ! -f "$$file" ]; then echo "$$file: FAILED (missing)"; status=1; \
+		elif [ "$$(md5sum < "$$file" | cut -d' ' -f1)" = "$$sum" ]; then echo "$$file: OK"; \
+		elif [ "$${file##*/}" = mcc_top.lef ] && \
+			[ "$$($(VIEWS_WITHOUT_SLVT) "$$file" | md5sum | cut -d' ' -f1)" = "$$sum" ]; then \
+			echo "$$file: OK but for the SLVT implant obstruction (LAYER SLVTN and SLVTP over the outline)"; \
+		else echo "$$file: FAILED"; status=1; fi; \
+	done < $(VIEWS_MD5); exit $$status
 
 views-1.1-bad:
-	@mkdir -p build/checks
+	@mkdir -p build/checks/views_bad_top
 	sed '1s/^./0/' runs/release-1.1-views.md5 > build/checks/views_bad.md5
 	@! cmp -s runs/release-1.1-views.md5 build/checks/views_bad.md5 || (echo "views-1.1-bad: the bad copy is unchanged"; exit 1)
-	@! md5sum -c build/checks/views_bad.md5 > build/checks/views_bad.log 2>&1
-	$(call CHECK_BAD,release 1.1 views,build/checks/views_bad.log,FAILED,one checksum altered)
+	@! $(MAKE) --no-print-directory views-1.1 VIEWS_MD5=build/checks/views_bad.md5 > build/checks/views_bad.log 2>&1
+	$(call CHECK_BAD,release 1.1 views,build/checks/views_bad.log,mcc_top.lef: FAILED,one checksum altered)
+	# a top LEF that differs from release 1.1's beyond the SLVT obstruction: one pin shape moved
+	test -f build/handoff/a/mcc_top.lef || (echo "views-1.1-bad: no hand-off LEF, run make handoff"; exit 1)
+	sed '0,/^        RECT /s/^        RECT  *\([0-9.]*\) /        RECT  9\1 /' build/handoff/a/mcc_top.lef > build/checks/views_bad_top/mcc_top.lef
+	@! cmp -s build/handoff/a/mcc_top.lef build/checks/views_bad_top/mcc_top.lef || (echo "views-1.1-bad: the moved pin is unchanged"; exit 1)
+	head -1 runs/release-1.1-views.md5 | sed 's|build/handoff/a/mcc_top.lef|build/checks/views_bad_top/mcc_top.lef|' > build/checks/views_bad_top.md5
+	@! $(MAKE) --no-print-directory views-1.1 VIEWS_MD5=build/checks/views_bad_top.md5 > build/checks/views_bad_top.log 2>&1
+	$(call CHECK_BAD,release 1.1 views,build/checks/views_bad_top.log,views_bad_top/mcc_top.lef: FAILED,the top LEF with one pin shape moved)
