@@ -280,6 +280,32 @@ causes and fixes.
      - layouts of mcc_slice-05 and mcc_top-06
      - 0 (36 of 70, 216 of 1,078, 194 of 968 windows)
      - 8,177 / 46,309 / 45,950 placed cells; block 100.6 / 100.4 mW
+   * - speed-01 (release 1.2 timed at 909 ps)
+     - a3c5fcf
+     - mcc_slice, mcc_top, mcc_top-b, flat
+     - release 1.2's release-run layouts timed at 909 ps by sign-off's slack
+       check alone: failing endpoints by path class, depth, cell and wire
+       delay, repair buffers by class; the plan and goals of release 1.3
+       (speed-01-analysis.rst)
+     - slice +23.6, A -57.1, B -49.8, flat -65.6 / -60.9
+     - 459 (A) / 521 (B) failing endpoints
+     - slice +1.4, A +6.1, B +6.9 (FF)
+     - layouts of release 1.2
+     - not run
+     - 8,177 / 46,309 / 45,950 placed cells
+   * - speed-02 (layouts at 909 ps)
+     - 386b95d
+     - mcc_slice, mcc_top, mcc_top-b
+     - routed at 909 ps: SLVT swap after the tree, LVT clock gates, the L2
+       request queues beside their ports, the ready inputs' registers toward
+       the mean clock arrival; sign-off's timing, then the recording runs
+       (speed-02-layouts.rst)
+     - slice +38.8, A +1.8, B +15.3 (SS); flat A +4.7, B +18.5
+     - 0
+     - slice +4.8, A +1.6, B +3.8 (FF)
+     - 0 (router)
+     - see the record
+     - 8,111 / 47,141 / 48,239 placed cells; SLVT 0 / 2.4 / 1.4%
 
 Release checksums: ``release-1.0.md5`` holds the final DEFs of release 1.0's
 release run (commit fa3e2d8), and ``release-1.1.md5`` those of release 1.1's
