@@ -7,11 +7,14 @@
 # tree, which took those 25 ps from their paths (run record speed-01). On each
 # leaf net, the sinks among them that stand more than CLOCK_LATE_TOLERANCE ps
 # ahead of the mean get a buffer of their own: the size in CLOCK_SLICE_BUFFERS
-# that delays them most without taking them more than CLOCK_LATE_LIMIT ps past
-# the clock's mean; none where no size does. Arrivals are those of the slow
-# corner, midway between early and late, as in clock_balance.tcl, which defines
-# clock_arrival_ps. Sign-off holds registers on port paths within 30 ps of the
-# mean, and CLOCK_LATE_LIMIT stays under that.
+# that delays them most without taking them, or any register that a clock
+# gate among them clocks, more than CLOCK_LATE_LIMIT ps past the clock's mean;
+# none where no size does. A gate's registers stand a subtree below it: on
+# the first layouts at 909 ps the queues' entry gates were delayed by 65 ps
+# and their entry registers, which sign-off counts among the port registers,
+# came out 63 ps past the mean, over its bound of 5% of the period (run
+# record speed-02). Arrivals are those of the slow corner, midway between
+# early and late, as in clock_balance.tcl, which defines clock_arrival_ps.
 set block [ord::get_db_block]
 
 set all_arrivals {}
@@ -41,6 +44,46 @@ foreach end [get_fanout -from [get_ports $::env(CLOCK_LATE_PORTS)] -endpoints_on
   dict lappend by_net $net [get_full_name $clock_pin]
 }
 
+# Register clock pins behind a clock gate's output, through the tree's
+# buffers and any gate below it.
+proc gated_register_pins {block inst_name} {
+  set found {}
+  set nets [list [[[$block findInst $inst_name] findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match ICG* [$master getName]]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {[$master isSequential]} {
+        lappend found [$inst getName]/[[$iterm getMTerm] getName]
+      } else {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} { lappend nets [$output getNet] }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# the latest arrival among the pins and the registers behind the gates among them
+proc latest_arrival_ps {pins gated} {
+  set latest ""
+  foreach pin [concat $pins $gated] {
+    set arrival [clock_arrival_ps $pin]
+    if {$arrival eq ""} {
+      error "clock ports: no clock arrival at $pin"
+    }
+    if {$latest eq "" || $arrival > $latest} { set latest $arrival }
+  }
+  return $latest
+}
+
 proc mean_arrival_ps {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -56,6 +99,13 @@ proc mean_arrival_ps {pins} {
 set index 0
 dict for {net pins} $by_net {
   set arrival [mean_arrival_ps $pins]
+  set gated {}
+  foreach pin $pins {
+    set inst_name [get_full_name [get_cells -of_objects [get_pins $pin]]]
+    if {[string match ICG* [[[$block findInst $inst_name] getMaster] getName]]} {
+      lappend gated {*}[gated_register_pins $block $inst_name]
+    }
+  }
   if {$clock_mean - $arrival <= $::env(CLOCK_LATE_TOLERANCE)} {
     utl::info FLW 975 [format "clock ports: %d sinks on %s at %.0f ps, mean %.0f, left as they are" \
       [llength $pins] $net $arrival $clock_mean]
@@ -81,6 +131,7 @@ dict for {net pins} $by_net {
     estimate_parasitics -placement
     set delayed [mean_arrival_ps $pins]
     if {$delayed > $clock_mean + $::env(CLOCK_LATE_LIMIT)} continue
+    if {[latest_arrival_ps $pins $gated] > $clock_mean + $::env(CLOCK_LATE_LIMIT)} continue
     if {$best eq "" || $delayed > [lindex $best 1]} {
       set best [list $cell $delayed]
     }
