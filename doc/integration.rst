@@ -485,9 +485,10 @@ Release 1.3, in progress
 Release 1.3 is the block's 1.1 GHz speed grade: release 1.2's RTL (commit
 2e4870b) and function, pins and outlines, with both levels of both steppings
 rebuilt for a ``clk`` period of 909 ps at SS. It is not yet made: its layouts
-are built and recorded (run record speed-02), and its release run has not
-run. The figures below are those of the recording runs of speed-02 and of
-``make handoff`` on the same layouts. For an integrator, against release 1.2:
+are built by commit 4bde088 (run record speed-02), the slice's recording run
+passed, and the tops' recording runs and the release run have not run. The
+figures below are those of sign-off's checks run on these layouts and of
+``make handoff`` on them. For an integrator, against release 1.2:
 
 - **Clock.** ``clk`` runs at 1.1 GHz (909 ps) at SS; the port budgets stay
   the specification's in picoseconds (core 400, L2 550, pass-through 500), so
@@ -496,29 +497,33 @@ run. The figures below are those of the recording runs of speed-02 and of
   its count of ``ref_clk`` periods, which is 10% more ``clk`` cycles, and the
   timers expire after 64 ``clk`` cycles without a tick, 2.9 ``ref_clk``
   periods in place of 3.2 (*Monocacy-MCC interface*, "Timers").
-- **SLVT cells.** The top holds SLVT cells on the paths that need them (2.4%
-  of its cells in stepping A, 1.4% in B; none in the slice), so its leakage
-  at SS is higher than release 1.2's, though still a small share of its
-  power at TT. The LEF abstract of each top carries the SLVT implant layers
-  (SLVTN, SLVTP) as an obstruction over its outline, beside the LVT and RVT
-  ones it had; its pins, outline and every other line are release 1.1's and
-  1.2's (``make views-1.1``). The slice's LEF is unchanged.
+- **Power.** The block draws 106.75 mW (stepping A) and 106.37 mW (B) at TT
+  on sign-off's workload at 1.1 GHz, against 100.6 and 100.4 mW at 1.0 GHz;
+  each slice 10.40 mW. Static IR drop at the top is 1.50% (A) and 1.51% (B).
+- **SLVT cells.** The top holds SLVT cells on the paths that need them (1.8%
+  of its cells in stepping A, 3.4% in B; none in the slice). Leakage at TT
+  rises from 0.022 to 0.039 mW at the top of A, still a small share of its
+  power (sign-off's power is taken at TT; leakage at SS was not measured).
+  The LEF abstract of each top carries the SLVT implant
+  layers (SLVTN, SLVTP) as an obstruction over its outline, beside the LVT
+  and RVT ones it had; its pins, outline and every other line are release
+  1.1's and 1.2's (``make views-1.1``). The slice's LEF is unchanged.
 - **Clock insertion.** The mean clock arrival over the top's 8,379 registers
   (hand-off SDCs, midway between early and late), release 1.3 (1.2):
-  stepping A 523.8 ps (496.2) at SS, 391.2 (371.2) at TT, 316.2 (300.2) at
-  FF; stepping B 521.5 (518.3), 390.2 (389.0), 315.4 (315.6). Inside each
+  stepping A 519.3 ps (496.2) at SS, 389.0 (371.2) at TT, 315.0 (300.2) at
+  FF; stepping B 517.6 (518.3), 387.8 (389.0), 313.9 (315.6). Inside each
   slice the port registers lie 189.1, 141.1 and 113.5 ps after its clock pin
-  (191.7, 143.4, 115.9). The registers behind the L2 request ports' ready
-  inputs and the queues' entry clock gates are clocked up to 24 ps after the
-  mean at SS, within sign-off's 30 ps for port registers.
+  (191.7, 143.4, 115.9). Clock gates are LVT (release 1.2: RVT).
 - **Timing views.** The Liberty views of both levels are written anew from
   the 909 ps layouts. The hand-off check, which reads each top's
   self-contained SDC with the late mean for input maxima and output minima,
-  gives setup -0.2 ps and hold -3.4 ps in stepping A (at
-  ``l2_1_req_data[6]``, FF) and +11.4 and +0.5 ps in stepping B in the
-  functional mode; sign-off's timing of the same layouts, which refers each
-  budget to the register nearest the mean, gives +1.8 and +1.6 ps (A) and
-  +15.3 and +3.8 ps (B). An integrator who times the block by the hand-off
-  SDC sees the first figures.
+  gives setup +7.4 ps and hold -2.8 ps in stepping A (at
+  ``l2_1_req_data[25]``, FF) and setup +4.7 ps and hold -7.4 ps in stepping B
+  (at ``l2_0_req_data[31]``, FF) in the functional mode; sign-off's timing of
+  the same layouts, which refers each budget to the register nearest the
+  mean, gives setup +9.4 and hold +3.3 ps (A) and +8.7 and +4.0 ps (B). The L2
+  request data outputs come from SLVT registers, whose clock-to-output at FF
+  is shorter: an integrator who times the block by the hand-off SDC sees
+  those hold figures at them.
 - **Scan.** The chains keep their ports, count and clocks; their order
   follows the new placement, so patterns must be generated again.

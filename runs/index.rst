@@ -294,18 +294,21 @@ causes and fixes.
      - not run
      - 8,177 / 46,309 / 45,950 placed cells
    * - speed-02 (layouts at 909 ps)
-     - 386b95d
+     - 4bde088
      - mcc_slice, mcc_top, mcc_top-b
      - routed at 909 ps: SLVT swap after the tree, LVT clock gates, the L2
        request queues beside their ports, the ready inputs' registers toward
-       the mean clock arrival; sign-off's timing, then the recording runs
-       (speed-02-layouts.rst)
-     - slice +38.8, A +1.8, B +15.3 (SS); flat A +4.7, B +18.5
+       the mean clock arrival (gates bounded by their registers after the
+       recording run of the previous tops failed port skew); the slice's
+       recording run SIGNOFF PASS, the tops' sign-off slack, electrical,
+       power and IR checks (speed-02-layouts.rst, signoff-record-4bde088.txt)
+     - slice +38.8, A +9.4, B +8.7 (SS); flat A +6.3, B +7.2
      - 0
-     - slice +4.8, A +1.6, B +3.8 (FF)
+     - slice +4.8, A +3.3, B +4.0 (FF)
      - 0 (router)
-     - see the record
-     - 8,111 / 47,141 / 48,239 placed cells; SLVT 0 / 2.4 / 1.4%
+     - slice 0 (36 of 70 windows); tops not run
+     - 8,111 / 47,716 / 48,556 placed cells; SLVT 0 / 1.8 / 3.4%; block
+       106.75 / 106.37 mW at 1.1 GHz
 
 Release checksums: ``release-1.0.md5`` holds the final DEFs of release 1.0's
 release run (commit fa3e2d8), and ``release-1.1.md5`` those of release 1.1's

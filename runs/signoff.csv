@@ -2,18 +2,18 @@ name,figure,value
 mcc_slice,bench_l2_beats_per_kcycle,2000
 mcc_slice,bench_lookups_per_kcycle,1000
 mcc_slice,bench_slice_beats_per_kcycle,1000
-mcc_slice,cell_area_um2,1439.83
+mcc_slice,cell_area_um2,1443.57
 mcc_slice,core_area_um2,6074.61
 mcc_slice,die_area_um2,6123.6
 mcc_slice,excepted_endpoints,0
 mcc_slice,exceptions,2
-mcc_slice,hold_slack_ns,0.001404
-mcc_slice,period_ns,1
-mcc_slice,power_mw,9.92698
-mcc_slice,setup_slack_ns,0.11463
-mcc_slice,synth_cells,7188
+mcc_slice,hold_slack_ns,0.00477
+mcc_slice,period_ns,0.909
+mcc_slice,power_mw,10.4005
+mcc_slice,setup_slack_ns,0.038814
+mcc_slice,synth_cells,7121
 mcc_slice,timed_endpoints,11662
-mcc_slice,wire_length_um,74770.2
+mcc_slice,wire_length_um,76277.3
 mcc_top,bench_l2_beats_per_kcycle,2000
 mcc_top,bench_lookups_per_kcycle,1000
 mcc_top,bench_slice_beats_per_kcycle,1000

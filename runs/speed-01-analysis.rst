@@ -137,9 +137,12 @@ reaches the queue's output register, count and entry clock gates through 5
 to 9 cells; the queue stood in the west strip at the spine's height, about
 85 um from its port's pins at the strip's north (port 0) or south (port 1)
 end, and that wire took two repeaters and about 55 ps (the flow's estimate
-after the tree). The registers that it reaches are clocked about 25 ps ahead
-of the mean clock arrival, and the entry clock gates about 70 ps ahead, since
-a gate stands above its registers in the tree. The second kind is the
+after the tree). The registers that it reaches are clocked about 20 ps ahead
+of the mean clock arrival at SS (in sign-off's timing of
+``u_l2_req_0.out_data_q[30]``: 487 ps against 507, before the derates, which
+take another 50 ps from an input path that has no common clock path), and
+the entry clock gates about 70 ps ahead, since a gate stands above its
+registers in the tree. The second kind is the
 outstanding-beat counter, from the return port's header register
 (``u_l2_ret_0.port_hdr_q``) through 20 cells (762 ps of cells, 14 ps of
 wire) to ``u_l2_req_0.outstanding_q``: -29.0 ps in A.

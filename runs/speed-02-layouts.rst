@@ -4,10 +4,12 @@ speed 02: the layouts at 909 ps
 This run carries out the plan of run record speed-01 on both levels of both
 steppings at 909 ps, with the goals of commit 098d753. Each idea was judged at
 the tree step (the flow's estimate after its repair) before routing; the
-layouts that route are signed off by sign-off's timing alone first
-(``signoff run ... --only slack,electrical`` with its own output folder), then
-by the recording runs (``signoff run ... --record``, every check, without the
-release bars). All runs on 4 threads for each flow run.
+layouts that route are timed by sign-off's timing alone first (``signoff run
+... --only slack,electrical`` with its own output folder). The slice and the
+tops of commit 386b95d then went to the recording runs (``signoff run ...
+--record``, every check, without the release bars); the final tops of commit
+4bde088 have had sign-off's slack, electrical, power and IR checks alone so
+far. All flow runs on 4 threads.
 
 Steps
 -----
@@ -86,13 +88,40 @@ On the slice built at 909 ps and its views (``make`` in this checkout):
    * - top B, pass-through hold uncertainty 28 ps
      - as above
      - **+15.3 / +3.8 ps**
+     - none; ``make slack-correlation ANALYSIS_LEVEL=top TOP_STEPPING=b
+       CORR_CORNER=FF`` on this layout against the recording run's FF
+       extraction: the data inputs' hold lost up to 28.1 ps from the
+       estimate (22.8 at the 99th percentile), the most at
+       ``u_passthru.east_stage_q[101]``, which the 28 ps cover
+   * - the recording runs of these layouts (commit 386b95d)
+     - 
+     - the slice: ``SIGNOFF PASS`` (28 checks); top B: ``clocks`` failed,
+       ``port_skew/func/SS``: ``u_l2_req_1.gen_queue[3].entry_q[38]`` at
+       587.7 ps against a mean of 524.7, 63 ps past it where sign-off allows
+       5% of the period (45.5 ps), 3 of 1,241 port registers over; top A's
+       extraction put its entry registers 65.3 ps past the mean
+     - the queues' entry clock gates had been delayed by 65 ps (the flow's
+       estimate had them 10 ps short of the mean), and their registers stand
+       a subtree below them: ``clock_ports.tcl`` now delays a gate only as
+       far as its registers stay within the limit past the mean. Both tops'
+       recording runs were stopped there, before their mutant, DRC and
+       record checks ended; the slice's recording stands
+   * - tops with the gates' registers bounded (commit 4bde088)
+     - A -80.7 / +5.0 / +5.0 ps; B -57.6 / +0.1 ps, no gate delayed
+     - **A +9.4 / +3.3 ps, B +8.7 / +4.0 ps**; every register of either
+       top within 17 ps of the mean arrival at SS, TT and FF (sign-off's
+       clock arrivals from the same runs)
      - none
 
 Results
 -------
 
-Each level's layout as built by commit 386b95d (the slice at commit 67676fc's
-flow, which the later commits do not change).
+Each level's layout as built by commit 4bde088 (the slice at commit 67676fc's
+flow, which the later commits do not change). A clean clone of 4bde088 built
+the same three DEFs byte for byte with ``make slice-place slice-gds
+slice-views``, ``make top-synth`` and ``make top-place top-gds`` for each
+stepping on 4 threads (the steps of ``make signoff``): slice eb7df8f5...,
+top A 833afe7d..., top B 255b925d... (md5 of ``6_final.def``).
 
 .. list-table:: setup and hold, worst slack in ps, sign-off's timing (both modes; shift mode has more)
    :header-rows: 1
@@ -100,8 +129,8 @@ flow, which the later commits do not change).
    * - level
      - release 1.2 at 1,000 ps
      - release 1.2 at 909 ps
-     - at 909 ps, setup SS
-     - at 909 ps, hold FF
+     - now, setup SS
+     - now, hold FF
    * - ``mcc_slice``
      - +114.6 / +1.4
      - +23.6 / +1.4
@@ -110,23 +139,23 @@ flow, which the later commits do not change).
    * - ``mcc_top`` (A)
      - +33.9 / +6.1
      - -57.1 / +6.1
-     - +1.8
-     - +1.6
+     - +9.4
+     - +3.3
    * - ``mcc_top-b`` (B)
      - +41.2 / +6.9
      - -49.8 / +6.9
-     - +15.3
-     - +3.8
+     - +8.7
+     - +4.0
    * - flat, A (``make checks``)
      - +25.4 / +7.6
      - -65.6 / +7.6
-     - +4.7
-     - +4.7
+     - +6.3
+     - +6.2
    * - flat, B
      - +30.1 / +7.7
      - -60.9 / +7.7
-     - +18.5
-     - +2.6
+     - +7.2
+     - +4.1
 
 .. list-table:: slack by path class at the top, worst in ps (sign-off's extraction, SS)
    :header-rows: 1
@@ -138,34 +167,34 @@ flow, which the later commits do not change).
      - B, now
    * - merge loop, the pending table's issue select
      - -57.1
-     - +28.0
+     - +30.7
      - -47.8
-     - +51.3
+     - +34.8
    * - merge loop into the pending table
      - -54.2
-     - +10.4
+     - +22.7
      - -49.8
-     - +25.6
+     - +27.1
    * - L2 request port paths
      - -48.7
-     - +1.8
+     - +9.4
      - -47.4
-     - +15.3
+     - +8.7
    * - L2 return port paths
      - +13.3
-     - +31.4
+     - +25.5
      - +19.5
-     - +27.0
+     - +34.3
    * - pass-through stages
      - +55.8
-     - +85.5
+     - +81.3
      - +43.9
-     - +74.5
+     - +82.4
    * - crossbar spine and tap stages
      - +63.2
-     - above +100
+     - +88.7
      - +73.6
-     - above +100
+     - +97.1
 
 .. list-table:: SLVT share, placed cells and setup repair buffers
    :header-rows: 1
@@ -181,70 +210,84 @@ flow, which the later commits do not change).
      - 0 (0%)
      - 0 (0%)
      - 0 (0%)
-     - 1,141 (2.4%)
+     - 867 (1.8%)
      - 0 (0%)
-     - 655 (1.4%)
+     - 1,667 (3.4%)
    * - placed cells
      - 8,177
      - 8,111
      - 46,309
-     - 47,141
+     - 47,716
      - 45,950
-     - 48,239
+     - 48,556
    * - of them: synthesized
      - 7,042
      - 7,005
      - 25,424
-     - 25,723
+     - 25,576
      - 25,448
-     - 25,201
+     - 25,594
    * - setup repair buffers
      - 305
      - 367
      - 12,771
-     - 12,551
+     - 13,065
      - 12,582
-     - 13,143
+     - 13,896
    * - remapped gates
      - 94
      - 74
      - 1,054
-     - 1,274
+     - 1,421
      - 1,053
-     - 2,014
+     - 1,487
    * - hold buffers
      - 219
      - 200
      - 1,450
-     - 1,851
+     - 1,921
      - 1,339
-     - 2,196
+     - 1,894
    * - clock tree buffers
      - 164
      - 112
      - 838
-     - 842
+     - 840
      - 816
-     - 814
+     - 809
 
-The block's placed cells: A 47,141 + 8 x 8,111 = 112,029 (goal at most
-117,311; release 1.2 111,725), B 48,239 + 64,888 = 113,127 (at most 116,934;
+The block's placed cells: A 47,716 + 8 x 8,111 = 112,604 (goal at most
+117,311; release 1.2 111,725), B 48,556 + 64,888 = 113,444 (at most 116,934;
 release 1.2 111,366).
 
 Setup repair buffers by class at the top, now (A / B): crossbar spine and
-taps 6,306 / 6,421, pass-through 1,945 / 1,958, merge loop 1,550 / 1,384,
-lookup collection 858 / 1,006, L2 return 583 / 868, L2 request 575 / 674,
-the table's other paths 386 / 451, its issue select 161 / 184, scan, reset
-and other 187 / 197. The merge loop holds 250 fewer than in release 1.2 at
-1,000 ps in A, and the pass-through 390 fewer; the spine's repeaters are
-still the placer's, 6,306 against 6,227.
+taps 6,307 / 6,608, pass-through 2,350 / 1,923, merge loop 1,458 / 1,473,
+lookup collection 885 / 1,928, L2 return 777 / 551, L2 request 572 / 630,
+the table's other paths 384 / 404, its issue select 149 / 179, scan, reset
+and other 183 / 200. The merge loop holds 340 fewer than in release 1.2 at
+1,000 ps in A; the spine's repeaters are still the repair's, 6,307 against
+6,227, and move between placements as before (stepping B's lookup
+collection took 1,928 against A's 885).
 
 The slice's clock tree holds 112 buffers again (164 in release 1.2): the
-slice synthesized at 909 ps places its fill port's output registers
-differently, and its gated subtrees came out one level shallower.
+slice synthesized at 909 ps came out with its gated subtrees one level
+shallower.
 
-Boundary clock skew at the slices (``make checks``): at most 13.7 ps (A) and
-17.0 ps (B) at SS, within 30.
+Boundary clock skew at the slices (``make checks``): at most 10.5 ps (A) and
+19.6 ps (B) at SS, within 30.
+
+Power at TT on sign-off's workload at 1.1 GHz (sign-off's power and IR
+checks alone on these layouts; the slice's from its recording run): slice
+10.40 mW (9.93 at 1.0 GHz), of which the SRAMs' allowance 5.00, SRAM
+Liberty power 2.41, registers 1.59, logic 0.69, clock tree 0.62; top A
+106.75 mW (goal at most 108.6), of which the eight slices 83.20 and the
+top's own 23.54: setup repair buffers 8.52, registers 7.44, clock tree 4.22,
+port buffers 1.39, logic 1.31; top B 106.37 mW (at most 108.4), the top's
+own 23.17. Outside the SRAMs' allowance, the block's power is 66.75 mW (A)
+and 66.37 mW (B) at 1.1 GHz against 60.6 and 60.4 at 1.0 GHz: 1.10 times.
+Leakage at TT is 0.039 mW at the top of A (0.022 in release 1.2), with
+the SLVT cells. Static IR drop: slice 0.19%, top 1.50% (A) and 1.51% (B),
+VSS the worse rail.
 
 Other steps on these layouts: both tops proved equal to the RTL (``make
 top-equiv``, EQUIVALENT), the stepping comparison passes, the pin-move table
@@ -253,11 +296,16 @@ back (``make handoff``, ``handoff-check``). ``make views-1.1``: the pin orders
 and the slice's LEF equal release 1.1's byte for byte; each top's LEF equals
 release 1.1's but for the SLVT implant obstruction that an abstract of a
 block with SLVT cells carries (``LAYER SLVTN`` and ``SLVTP`` over the
-outline, four lines). The hand-off check reads the top's self-contained SDC
-at FF with its conservative bound (the late mean arrival for an output's
-minimum) and gives -3.4 ps of hold at ``l2_1_req_data[6]`` in stepping A,
-where sign-off's timing of the same output gives +37.3 ps; an integrator
-who times the block by the hand-off SDC sees that figure.
+outline, four lines). The hand-off check reads each top's self-contained SDC
+with its conservative bound (the late mean arrival for input maxima and
+output minima) and gives setup +7.4 ps and hold -2.8 ps in stepping A (at
+``l2_1_req_data[25]``, FF) and setup +4.7 ps and hold -7.4 ps in stepping B
+(at ``l2_0_req_data[31]``, FF; -0.4 ps at SS): the L2 request data outputs,
+whose registers the swap made SLVT for their ready paths, so that their
+clock-to-output is shorter at FF. Sign-off's timing of the same outputs,
+which refers each budget to the register nearest the mean, has positive
+hold; an integrator who times the block by the hand-off SDC sees those
+figures.
 
 Pictures: ``speed-02-mcc_top.png``, ``speed-02-mcc_top-b.png`` and
 ``speed-02-mcc_slice.png`` in ``runs/``.
@@ -265,10 +313,15 @@ Pictures: ``speed-02-mcc_top.png``, ``speed-02-mcc_top-b.png`` and
 Not checked here
 ----------------
 
-- The recording runs' figures are in the next section once they end; until
-  then nothing but sign-off's timing and electrical checks, the project's own
-  checks and the steps above ran on the tops.
+- The recording runs of the final tops (commit 4bde088) have not run: on
+  them ran sign-off's slack, electrical, power and IR checks alone, the
+  project's own checks, ``make top-equiv``, the stepping comparison, the
+  hand-off views and the comparison with release 1.1's. Sign-off's clock
+  audit (port skew among it), mutants, gate-level simulation, DRC, LVS and
+  the record check on them are for the next recording runs. The slice's
+  recording run (``SIGNOFF PASS``, 28 checks, ``runs/signoff.csv``) is of
+  the slice that these tops use.
 - The windows of the DRC deck that sign-off did not draw.
-- The margins at the top are thin: setup +1.8 ps and hold +1.6 ps in A. The
-  flow is deterministic at a fixed thread count, so a rebuild gives the same
-  layout, but any change to the top's inputs moves these figures.
+- The margins at the top stay thin (setup +8.7 ps in B, hold +3.3 ps in A).
+  The flow is deterministic at a fixed thread count, so a rebuild gives the
+  same layouts (above), but any change to the top's inputs moves them.

@@ -5,9 +5,10 @@ cluster. It takes tile-copy descriptors from eight cores, merges requests for
 the same tile and barrier phase into one L2 fetch, fans the returning beats out
 over a 2x8 crossbar, and lands, rotates and writes each core's bytes into its
 shared memory. A 288-bit bus of the neighbouring clusters crosses it in two
-flop stages. It is built in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C): a top
-level (`mcc_top`) with a 16-entry pending table, two L2 ports and the crossbar,
-and eight copies of a hardened slice (`mcc_slice`) with two SRAMs each.
+flop stages. It is built in ASAP7 at SS (0.63 V, 100 C), for 1.0 GHz up to
+release 1.2 and for 1.1 GHz in release 1.3, its speed grade: a top level
+(`mcc_top`) with a 16-entry pending table, two L2 ports and the crossbar, and
+eight copies of a hardened slice (`mcc_slice`) with two SRAMs each.
 
 <img src="runs/mcc_top.png" width="480" alt="Release 1.2's routed top of stepping A: eight slices in two rows, the spine between them, the west strip with the L2 ports, and the empty east strip that stepping B cuts off">
 
@@ -16,6 +17,20 @@ is the full outline. Stepping B (`mcc_top-b`, 436.428 x 219.24 um) cuts off
 the east strip, which a neighbouring block takes, and moves only the `pt_in`
 pins with the edge. Both use the same RTL, synthesized netlist and hardened
 slice.
+
+**Release 1.3, in progress.** Release 1.3 is the 1.1 GHz speed grade of both
+steppings: release 1.2's RTL (commit 2e4870b) with the functional clock at
+909 ps at SS, and the same function, pins and outlines. Its layouts are built
+by commit 4bde088 (run records speed-01, the analysis of release 1.2 at
+909 ps, and speed-02, the layouts), and a clean clone of that commit rebuilds
+their DEFs byte for byte. The slice's recording run (`signoff run --record`,
+every check) ended `SIGNOFF PASS` and its figures are in `runs/signoff.csv`;
+on the tops ran sign-off's slack, electrical, power and IR checks alone
+(`--only`, each with its own output folder), the project's own checks (7 of 7
+on each stepping), `make top-equiv` and the hand-off steps. The tops'
+recording runs and the release run of 1.3 (`make signoff SIGNOFF_RELEASE=1`
+from a clean checkout) have not run, so release 1.3 is not made and release
+1.2 stays the signed-off release.
 
 **Status.** Release 1.2 is the signed-off release. `make signoff SIGNOFF_RELEASE=1` from a clean checkout of commit d0311cb, its build inputs, ended `make signoff: SIGNED OFF` in 2 hours 15 minutes 40 seconds (`runs/signoff-release-d0311cb.txt`): it built the slice and both tops, whose DEFs equal those of the recording runs on commit 0cee188's layouts byte for byte, and `mcc_slice`, `mcc_top` and `mcc_top-b` each ended `SIGNOFF PASS` with the release bars (29, 30 and 30 checks passed, nothing not run) and the goals of release 1.2, the record check comparing each with release 1.2's own rows in `runs/signoff.csv`; the project's own checks passed 7 of 7 on both steppings, each routed top was proved equal to its RTL, and the hand-off check, the stepping comparison, the pin-move table and the comparison of the hand-off LEFs and pin orders with release 1.1's all passed. Commit d0311cb holds the RTL of 2e4870b, the flow of 0cee188 and the sign-off goals of 60d4e4e; the commits between 1cd033b and it changed only records, documents and a bad-input case of `make checks-bad`. The record of the release is the commit that adds `runs/signoff-release-d0311cb.txt`. At d0311cb, `make signoff` (or `make slice-gds slice-views`, then `make top-gds TOP_STEPPING=a` and `b`) rebuilds DEFs equal to `runs/release-1.2.md5`. Release 1.1 (below) stays buildable from its commit.
 
@@ -53,32 +68,39 @@ testbench is locked at release 1.1's and their `tb/` is release 1.0's (release
 
 ## Targets and results
 
-Release 1.2's figures come from its release run, `make signoff SIGNOFF_RELEASE=1` from a clean checkout of commit d0311cb (`runs/signoff-release-d0311cb.txt`: each level's sign-off with the release bars, and `make checks`, the hand-off check and the other steps on the same layouts); they equal those of the recording runs on commit 0cee188's layouts (`runs/signoff-record-0cee188.txt`; runs mcc_slice-05 and mcc_top-06), which built the same DEFs. Release 1.1's figures come from its release run
-(`runs/signoff-release-a1a8024.txt`). Figures marked *estimate* rest on the
-SRAM's timing and power view, which is typical only, or on the slice's
-abstract and timing views at the top; flat timing and the boundary skew read
-the slices' routed netlists.
+The release 1.3 columns are the layouts of commit 4bde088 (run record
+speed-02): the slice's figures from its recording run, the tops' from
+sign-off's slack, electrical, power and IR checks alone on them, with `make
+checks`, `make handoff` and the other steps on the same layouts; they are
+work in progress until the tops' recording runs and the release run of 1.3.
+Release 1.2's column is its release run (`runs/signoff-release-d0311cb.txt`);
+the README of commit 392b79f has release 1.2's own table, with release 1.1
+beside it. Figures marked *estimate* rest on the SRAM's timing and power
+view, which is typical only, or on the slice's abstract and timing views at
+the top; flat timing and the boundary skew read the slices' routed netlists.
 
-| target | limit | release 1.1 (A / B) | release 1.2, stepping A | release 1.2, stepping B | from |
+| target | limit (release 1.3) | release 1.2 at 1.0 GHz (A / B) | release 1.3, stepping A | release 1.3, stepping B | from |
 |---|---|---|---|---|---|
-| block power at TT, sign-off's workload | A at most 123.4 mW, B at most 122.5 mW (5% under 1.1) | 129.9 / 128.9 mW | 100.6 mW (slice 9.93 mW); *estimate* | 100.4 mW; *estimate* | power, in each sign-off |
-| placed cells of the block (top + 8 x slice) | A at most 113,272, B at most 112,199 (10% under 1.1) | 125,858 (49,698 + 8 x 9,520) / 124,666 (48,506 + 8 x 9,520) | 111,725 (46,309 + 8 x 8,177) | 111,366 (45,950 + 8 x 8,177) | placement, in each sign-off |
-| clock, slice | 1.0 GHz at SS, 5% OCV, 30 ps setup and 8 ps hold uncertainty | setup +86.4 ps, hold +7.2 ps | setup +114.6 ps (SS), hold +1.4 ps (FF), both modes; *estimate* | the same slice | `mcc_slice` sign-off |
-| clock, top | 1.0 GHz at SS | setup +17.4 / +16.6 ps, hold +10.7 / +8.3 ps | setup +33.9 ps (SS), hold +6.1 ps (FF), both modes; *estimate* | setup +41.2 ps, hold +6.9 ps; *estimate* | `mcc_top` and `mcc_top-b` sign-off |
-| flat timing across the hierarchy | no negative slack, both modes, SS and FF | setup +9.2 / +5.3 ps, hold +9.3 / +9.3 ps | setup +25.4 ps (SS), hold +7.6 ps (FF) | setup +30.1 ps, hold +7.7 ps | checks (flat_timing) |
-| clock skew at slice boundaries | within 30 ps | 14.9 / 22.8 ps (SS) | 18.2 ps (SS) | 19.5 ps (SS) | checks (clock_report) |
-| port budgets, SDC uncertainties, derates, corners | as in release 1.1 | sdc check passes | unchanged files; sdc check passes | passes | sign-off at every level |
-| function | release 1.1's, exactly | bench, equiv, rtl | bench passes; `make rtl-equiv` proves the one RTL change equal to 1.1's RTL; equiv and rtl prove each layout equal to its RTL | the same | bench, equiv, rtl; CI |
-| pins and outlines | release 1.1's | outlines of the goals, pins as placed | hand-off LEFs of the top and the slice and the pin order byte-identical to release 1.1's | the same; the stepping comparison passes and the pin-move table equals the committed one | `make views-1.1`, `compare-steppings`, `pin-moves` |
-| slice utilization | derivation at 50%; a rehardened slice at most 56% | 49.3% | 48.2% after global placement | the same slice | checks (utilization) |
+| clock | 909 ps (1.1 GHz) at SS, 5% OCV, 30 ps setup and 8 ps hold uncertainty; `period_ns` at most 0.909 at every level | 1,000 ps | 909 ps at every level | 909 ps | SDC and goals |
+| setup and hold, slice | no negative slack, both modes, SS and FF | +114.6 / +1.4 ps | setup +38.8 ps (SS), hold +4.8 ps (FF); *estimate* | the same slice | `mcc_slice` recording run, `SIGNOFF PASS` |
+| setup and hold, top | no negative slack, both modes, SS and FF | +33.9 / +6.1 ps (A), +41.2 / +6.9 ps (B) | setup +9.4 ps (SS), hold +3.3 ps (FF); *estimate* | setup +8.7 ps, hold +4.0 ps; *estimate* | sign-off's slack check |
+| flat timing across the hierarchy | no negative slack, both modes, SS and FF | +25.4 / +7.6 ps (A), +30.1 / +7.7 ps (B) | setup +6.3 ps (SS), hold +6.2 ps (FF) | setup +7.2 ps, hold +4.1 ps | checks (flat_timing) |
+| block power at TT, sign-off's workload at the SDC's clock | A at most 108.6 mW, B at most 108.4 mW | 100.6 / 100.4 mW at 1.0 GHz | 106.75 mW at 1.1 GHz (the top's own 23.5, eight slices at 10.40); *estimate* | 106.37 mW (the top's own 23.2); *estimate* | sign-off's power check |
+| placed cells of the block (top + 8 x slice) | A at most 117,311, B at most 116,934 | 111,725 / 111,366 | 112,604 (47,716 + 8 x 8,111) | 113,444 (48,556 + 8 x 8,111) | DEF (`scripts/cell_breakdown.py`); the slice's from its recording run |
+| SLVT share | at most 25% at each level | 0% | slice 0%, top 1.8% | top 3.4% | checks (check_slvt) |
+| clock skew at slice boundaries | within 30 ps | 18.2 / 19.5 ps (SS) | 10.5 ps (SS) | 19.6 ps (SS) | checks (clock_report) |
+| port registers' clock arrival | within 5% of the period (45.5 ps) of the mean | clocks check passes | every register within 13.8 ps of the mean at SS, TT and FF | within 17.0 ps | sign-off's clock arrivals in the slack check; its clocks check has not run on these tops |
+| port budgets, uncertainties, derates, corners | the specification's, in ps | sdc check passes | unchanged but the period and the crossing bound; the slice's sdc check passes | the same files | sdc check (slice); not run on the tops |
+| function | release 1.2's, exactly | RTL of 2e4870b | RTL of 2e4870b, unchanged; the slice's equiv and rtl checks pass; `make top-equiv` EQUIVALENT | `make top-equiv` EQUIVALENT | slice recording run; top-equiv; CI (bench at 909 ps) |
+| pins and outlines | release 1.2's | as release 1.1's | pin order and slice LEF byte-identical to release 1.1's; the top LEF equal but for the SLVT implant obstruction (four lines) | the same; stepping comparison passes, pin-move table unchanged | `make views-1.1`, `compare-steppings`, `pin-moves` |
+| slice utilization | at most 56% (rehardened slice) | 48.2% | 48.3% after global placement | the same slice | checks (utilization) |
 | full scan | every flop on a chain, each chain shifts | 24 chains shift | 24 chains shift | 24 chains shift | checks (scan_shift_sim) |
-| SLVT share | at most 25% at each level | 0% | 0% | 0% | checks (check_slvt) |
-| static IR drop | 0.5% slice, 2.5% top, per rail | 0.28%; 1.92% (VSS) | slice 0.23%; top 1.44%; *estimate* | top 1.45%; *estimate* | ir, in each sign-off |
+| static IR drop at the power of the SDC's clock | 0.5% slice, 2.5% top, per rail | slice 0.23%; 1.44% / 1.45% | slice 0.19% (recording run); top 1.50% (VSS); *estimate* | top 1.51% (VSS); *estimate* | sign-off's IR check |
 | channels between slices | at most 12 um, no cells | 10.37 um | 10.37 um, no cells | 10.37 um, no cells | checks (check_channels) |
-| L2 beats, lookups, slice beats per kcycle | at least 1900, 950, 950 | 2000, 1000, 1000 | 2000, 1000, 1000 | the same RTL | bench |
-| sign-off, level by level | SIGNOFF PASS at every level, release bars | PASS | `mcc_slice` and `mcc_top` SIGNOFF PASS with the release bars (29 and 30 passed); `make signoff: SIGNED OFF` | `mcc_top-b` SIGNOFF PASS with the release bars (30 passed) | release run, d0311cb |
+| L2 beats, lookups, slice beats per kcycle | at least 1900, 950, 950 | 2000, 1000, 1000 | 2000, 1000, 1000 at 909 ps | the same RTL | bench (slice recording run, CI) |
+| sign-off, level by level | SIGNOFF PASS at every level, release bars | PASS with the release bars (release run) | `mcc_slice` SIGNOFF PASS (28 checks, recording run, no release bars); `mcc_top` not yet recorded | `mcc_top-b` not yet recorded | `runs/signoff-record-4bde088.txt` |
 
-Sign-off's DRC drew its default windows in the recording runs and again in the release run: 36 of the slice's 70, 216 of the top's 1,078 (stepping A) and 194 of 968 (stepping B), each with 0 violations in the windows drawn. A second draw (`signoff run --only drc --seed 1`) ran on every level: 36 windows of the slice, 216 of top A and 194 of top B, each with 0 violations; a third (`--seed 2`, on the release run's layouts) drew as many on each level, again with 0 violations (`runs/signoff-release-d0311cb.txt`). Sign-off does not report which windows the draws share. The windows that no draw took are not checked, and no level is called DRC clean beyond the windows drawn.
+Release 1.3: the slice's recording run drew sign-off's default DRC windows, 36 of 70, with 0 violations in them; no DRC has run on release 1.3's tops. Release 1.2: sign-off's DRC drew its default windows in the recording runs and again in the release run: 36 of the slice's 70, 216 of the top's 1,078 (stepping A) and 194 of 968 (stepping B), each with 0 violations in the windows drawn. A second draw (`signoff run --only drc --seed 1`) ran on every level: 36 windows of the slice, 216 of top A and 194 of top B, each with 0 violations; a third (`--seed 2`, on the release run's layouts) drew as many on each level, again with 0 violations (`runs/signoff-release-d0311cb.txt`). Sign-off does not report which windows the draws share. The windows that no draw took are not checked, and no level is called DRC clean beyond the windows drawn.
 
 ## Sign-off from a clean checkout
 
@@ -109,6 +131,11 @@ by `make top-picture TOP_STEPPING=b` and `make slice-picture`.
 ![Release 1.2's routed top of stepping B, 48.492 um narrower, with the pt_in pins moved west with the edge](runs/mcc_top-b.png)
 
 ![Release 1.2's routed slice, with its two SRAMs at the side edges](runs/mcc_slice.png)
+
+Release 1.3's layouts, work in progress (run record speed-02, commit 4bde088):
+`runs/speed-02-mcc_top.png`, `runs/speed-02-mcc_top-b.png` and
+`runs/speed-02-mcc_slice.png`. The L2 request queues now sit at the north and
+south ends of the west strip, beside their ports.
 
 ## Building and testing
 
@@ -154,6 +181,10 @@ Other targets:
   (`ANALYSIS_LEVEL=slice|top`): the flow-added cells by cause, the power by
   class from sign-off's power report, and the placement estimate of slack
   against sign-off's extraction, as run power-01 used them.
+- `make path-classes`, `repair-classes` (`ANALYSIS_LEVEL=slice|top`): the
+  setup paths of a level by class, with their depth and their split between
+  cell and wire delay, on sign-off's database and extraction, and the setup
+  repair buffers by the class of the paths they sit on (run record speed-01).
 - `make clock-tree-trace [TRACE_REF_ODB=... TRACE_MATCH=...]`: the slice's
   clock tree by subtree, and the tree rebuilt on the placed slice as placed
   and with matching registers moved to their places in another placed slice.
@@ -190,5 +221,8 @@ which tool runs each step.
 - The locked limits plan the slice at 42,000 cells and the top at 32,000, where the requirements say 21,000 and 16,000; the lock is only an upper bound for the size check, so nothing fails.
 - Sign-off's DRC draws a fifth of the windows at each level (above).
 - The SRAM macro has a typical-only timing and power view: every figure that rests on it is marked as an estimate.
-- Not reduced in release 1.2: the top's setup repair buffers (12,771 in stepping A, the placer's repeaters on the spine) and the double hold padding of the core descriptor inputs (in the top's port buffer and in the slice's, each level's budget counting from its own mean arrival). The slice's clock tree holds 164 buffers against 110 in release 1.1 (0.05 mW a slice): traced to the fill port's output registers, which without output port buffers are placed toward their pins: their subtree takes a third buffer level and the tree builder deepens the other gated subtrees with it; rebuilt with only those registers at their release 1.1 places, the tree has 113 buffers (`make clock-tree-trace`, run record mcc_slice-05).
+- Release 1.3 is not made: the tops' recording runs (sign-off's clock audit, mutants, gate-level simulation, DRC and LVS among their checks) have not run on the layouts of commit 4bde088, and the release run (`make signoff SIGNOFF_RELEASE=1` from a clean checkout, which must rebuild those DEFs and end `SIGNOFF PASS` at every level with the release bars and the record check against release 1.3's rows) has not run. The tops' rows in `runs/signoff.csv` are still release 1.2's; the slice's are release 1.3's.
+- Release 1.3's margins at the top are thin: setup +8.7 ps (B) and hold +3.3 ps (A) at sign-off. The hand-off check, which reads each top's self-contained SDC with the late mean arrival for input maxima and output minima, gives hold -2.8 ps (A, `l2_1_req_data[25]`) and -7.4 ps (B, `l2_0_req_data[31]`) at FF on the L2 request data outputs, whose registers are SLVT; sign-off's timing of the same outputs has positive hold. An integrator who times the block by the hand-off SDC sees those figures.
+- Release 1.3's top LEF abstracts carry the SLVT implant obstruction (SLVTN, SLVTP over the outline), four lines that release 1.1's and 1.2's do not have; the rest of each LEF, the pin orders and the slice's LEF are byte-identical (`make views-1.1`).
+- Not reduced, and not planned in release 1.3: the top's setup repair buffers on the spine (6,307 of stepping A's 13,065 are the crossbar's repeaters, placed by the repair and not at a planned pitch, and their count moves between placements; at 909 ps these stages keep more than +85 ps, so they were not the period's lever, run records speed-01 and speed-02), and the double hold padding of the core descriptor inputs (in the top's port buffer and in the slice's, each level's budget counting from its own mean arrival). Release 1.2's slice clock tree (164 buffers, traced in run record mcc_slice-05) is not in release 1.3, whose slice synthesized at 909 ps has 112.
 - Releases 1.0 and 1.1 rebuild from their commits, but their own sign-off now fails the lock check, since the testbench is locked at release 1.1's and their `tb/` is release 1.0's.
