@@ -306,7 +306,7 @@ causes and fixes.
      - 0
      - slice +4.8, A +3.3, B +4.0 (FF)
      - 0 (router)
-     - slice 0 (36 of 70 windows); tops not run
+     - 0 (36 of 70, 216 of 1,078, 194 of 968 windows)
      - 8,111 / 47,716 / 48,556 placed cells; SLVT 0 / 1.8 / 3.4%; block
        106.75 / 106.37 mW at 1.1 GHz
 

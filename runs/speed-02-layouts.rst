@@ -8,8 +8,9 @@ layouts that route are timed by sign-off's timing alone first (``signoff run
 ... --only slack,electrical`` with its own output folder). The slice and the
 tops of commit 386b95d then went to the recording runs (``signoff run ...
 --record``, every check, without the release bars); the final tops of commit
-4bde088 have had sign-off's slack, electrical, power and IR checks alone so
-far. All flow runs on 4 threads.
+4bde088 have had sign-off's slack, electrical, power, IR and DRC checks
+alone so far (DRC: 216 of 1,078 windows in A and 194 of 968 in B, the default
+draw, 0 violations in them; 49 and 46 minutes on 5 threads). All flow runs on 4 threads.
 
 Steps
 -----
@@ -314,11 +315,11 @@ Not checked here
 ----------------
 
 - The recording runs of the final tops (commit 4bde088) have not run: on
-  them ran sign-off's slack, electrical, power and IR checks alone, the
+  them ran sign-off's slack, electrical, power, IR and DRC checks alone, the
   project's own checks, ``make top-equiv``, the stepping comparison, the
   hand-off views and the comparison with release 1.1's. Sign-off's clock
-  audit (port skew among it), mutants, gate-level simulation, DRC, LVS and
-  the record check on them are for the next recording runs. The slice's
+  audit (port skew among it), mutants, gate-level simulation, LVS and the
+  record check on them are for the next recording runs. The slice's
   recording run (``SIGNOFF PASS``, 28 checks, ``runs/signoff.csv``) is of
   the slice that these tops use.
 - The windows of the DRC deck that sign-off did not draw.

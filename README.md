@@ -25,7 +25,7 @@ by commit 4bde088 (run records speed-01, the analysis of release 1.2 at
 909 ps, and speed-02, the layouts), and a clean clone of that commit rebuilds
 their DEFs byte for byte. The slice's recording run (`signoff run --record`,
 every check) ended `SIGNOFF PASS` and its figures are in `runs/signoff.csv`;
-on the tops ran sign-off's slack, electrical, power and IR checks alone
+on the tops ran sign-off's slack, electrical, power, IR and DRC checks alone
 (`--only`, each with its own output folder), the project's own checks (7 of 7
 on each stepping), `make top-equiv` and the hand-off steps. The tops'
 recording runs and the release run of 1.3 (`make signoff SIGNOFF_RELEASE=1`
@@ -70,7 +70,7 @@ testbench is locked at release 1.1's and their `tb/` is release 1.0's (release
 
 The release 1.3 columns are the layouts of commit 4bde088 (run record
 speed-02): the slice's figures from its recording run, the tops' from
-sign-off's slack, electrical, power and IR checks alone on them, with `make
+sign-off's slack, electrical, power, IR and DRC checks alone on them, with `make
 checks`, `make handoff` and the other steps on the same layouts; they are
 work in progress until the tops' recording runs and the release run of 1.3.
 Release 1.2's column is its release run (`runs/signoff-release-d0311cb.txt`);
@@ -100,7 +100,7 @@ the top; flat timing and the boundary skew read the slices' routed netlists.
 | L2 beats, lookups, slice beats per kcycle | at least 1900, 950, 950 | 2000, 1000, 1000 | 2000, 1000, 1000 at 909 ps | the same RTL | bench (slice recording run, CI) |
 | sign-off, level by level | SIGNOFF PASS at every level, release bars | PASS with the release bars (release run) | `mcc_slice` SIGNOFF PASS (28 checks, recording run, no release bars); `mcc_top` not yet recorded | `mcc_top-b` not yet recorded | `runs/signoff-record-4bde088.txt` |
 
-Release 1.3: the slice's recording run drew sign-off's default DRC windows, 36 of 70, with 0 violations in them; no DRC has run on release 1.3's tops. Release 1.2: sign-off's DRC drew its default windows in the recording runs and again in the release run: 36 of the slice's 70, 216 of the top's 1,078 (stepping A) and 194 of 968 (stepping B), each with 0 violations in the windows drawn. A second draw (`signoff run --only drc --seed 1`) ran on every level: 36 windows of the slice, 216 of top A and 194 of top B, each with 0 violations; a third (`--seed 2`, on the release run's layouts) drew as many on each level, again with 0 violations (`runs/signoff-release-d0311cb.txt`). Sign-off does not report which windows the draws share. The windows that no draw took are not checked, and no level is called DRC clean beyond the windows drawn.
+Release 1.3: the slice's recording run drew sign-off's default DRC windows, 36 of 70, and `signoff run --only drc` on the tops of commit 4bde088 drew 216 of 1,078 (A) and 194 of 968 (B), each level with 0 violations in the windows drawn. Release 1.2: sign-off's DRC drew its default windows in the recording runs and again in the release run: 36 of the slice's 70, 216 of the top's 1,078 (stepping A) and 194 of 968 (stepping B), each with 0 violations in the windows drawn. A second draw (`signoff run --only drc --seed 1`) ran on every level: 36 windows of the slice, 216 of top A and 194 of top B, each with 0 violations; a third (`--seed 2`, on the release run's layouts) drew as many on each level, again with 0 violations (`runs/signoff-release-d0311cb.txt`). Sign-off does not report which windows the draws share. The windows that no draw took are not checked, and no level is called DRC clean beyond the windows drawn.
 
 ## Sign-off from a clean checkout
 
@@ -221,7 +221,7 @@ which tool runs each step.
 - The locked limits plan the slice at 42,000 cells and the top at 32,000, where the requirements say 21,000 and 16,000; the lock is only an upper bound for the size check, so nothing fails.
 - Sign-off's DRC draws a fifth of the windows at each level (above).
 - The SRAM macro has a typical-only timing and power view: every figure that rests on it is marked as an estimate.
-- Release 1.3 is not made: the tops' recording runs (sign-off's clock audit, mutants, gate-level simulation, DRC and LVS among their checks) have not run on the layouts of commit 4bde088, and the release run (`make signoff SIGNOFF_RELEASE=1` from a clean checkout, which must rebuild those DEFs and end `SIGNOFF PASS` at every level with the release bars and the record check against release 1.3's rows) has not run. The tops' rows in `runs/signoff.csv` are still release 1.2's; the slice's are release 1.3's.
+- Release 1.3 is not made: the tops' recording runs (sign-off's clock audit, mutants, gate-level simulation and LVS among their checks) have not run on the layouts of commit 4bde088, and the release run (`make signoff SIGNOFF_RELEASE=1` from a clean checkout, which must rebuild those DEFs and end `SIGNOFF PASS` at every level with the release bars and the record check against release 1.3's rows) has not run. The tops' rows in `runs/signoff.csv` are still release 1.2's; the slice's are release 1.3's.
 - Release 1.3's margins at the top are thin: setup +8.7 ps (B) and hold +3.3 ps (A) at sign-off. The hand-off check, which reads each top's self-contained SDC with the late mean arrival for input maxima and output minima, gives hold -2.8 ps (A, `l2_1_req_data[25]`) and -7.4 ps (B, `l2_0_req_data[31]`) at FF on the L2 request data outputs, whose registers are SLVT; sign-off's timing of the same outputs has positive hold. An integrator who times the block by the hand-off SDC sees those figures.
 - Release 1.3's top LEF abstracts carry the SLVT implant obstruction (SLVTN, SLVTP over the outline), four lines that release 1.1's and 1.2's do not have; the rest of each LEF, the pin orders and the slice's LEF are byte-identical (`make views-1.1`).
 - Not reduced, and not planned in release 1.3: the top's setup repair buffers on the spine (6,307 of stepping A's 13,065 are the crossbar's repeaters, placed by the repair and not at a planned pitch, and their count moves between placements; at 909 ps these stages keep more than +85 ps, so they were not the period's lever, run records speed-01 and speed-02), and the double hold padding of the core descriptor inputs (in the top's port buffer and in the slice's, each level's budget counting from its own mean arrival). Release 1.2's slice clock tree (164 buffers, traced in run record mcc_slice-05) is not in release 1.3, whose slice synthesized at 909 ps has 112.
