@@ -485,10 +485,10 @@ Release 1.3, in progress
 Release 1.3 is the block's 1.1 GHz speed grade: release 1.2's RTL (commit
 2e4870b) and function, pins and outlines, with both levels of both steppings
 rebuilt for a ``clk`` period of 909 ps at SS. It is not yet made: its layouts
-are built by commit 4bde088 (run record speed-02), the slice's recording run
-passed, and the tops' recording runs and the release run have not run. The
-figures below are those of sign-off's checks run on these layouts and of
-``make handoff`` on them. For an integrator, against release 1.2:
+are built by commit 4bde088 (run record speed-02), the recording runs of the
+slice and of both tops on them passed every sign-off check, and the release
+run has not ended. The figures below are those of the recording runs and of
+``make handoff`` on the same layouts. For an integrator, against release 1.2:
 
 - **Clock.** ``clk`` runs at 1.1 GHz (909 ps) at SS; the port budgets stay
   the specification's in picoseconds (core 400, L2 550, pass-through 500), so

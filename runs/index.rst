@@ -299,9 +299,10 @@ causes and fixes.
      - routed at 909 ps: SLVT swap after the tree, LVT clock gates, the L2
        request queues beside their ports, the ready inputs' registers toward
        the mean clock arrival (gates bounded by their registers after the
-       recording run of the previous tops failed port skew); the slice's
-       recording run SIGNOFF PASS, the tops' sign-off slack, electrical,
-       power and IR checks (speed-02-layouts.rst, signoff-record-4bde088.txt)
+       recording run of the previous tops failed port skew); recording runs
+       of the slice and both tops SIGNOFF PASS (28, 29, 29 checks; the tops'
+       from commit b3984a3's checkout, rows in commit 557c17c)
+       (speed-02-layouts.rst, signoff-record-4bde088.txt)
      - slice +38.8, A +9.4, B +8.7 (SS); flat A +6.3, B +7.2
      - 0
      - slice +4.8, A +3.3, B +4.0 (FF)

@@ -314,14 +314,15 @@ Pictures: ``speed-02-mcc_top.png``, ``speed-02-mcc_top-b.png`` and
 Not checked here
 ----------------
 
-- The recording runs of the final tops (commit 4bde088) have not run: on
-  them ran sign-off's slack, electrical, power, IR and DRC checks alone, the
-  project's own checks, ``make top-equiv``, the stepping comparison, the
-  hand-off views and the comparison with release 1.1's. Sign-off's clock
-  audit (port skew among it), mutants, gate-level simulation, LVS and the
-  record check on them are for the next recording runs. The slice's
-  recording run (``SIGNOFF PASS``, 28 checks, ``runs/signoff.csv``) is of
-  the slice that these tops use.
+- The recording runs of the final tops ran later, from the checkout of
+  commit b3984a3 (records and documents only changed since 4bde088), side by
+  side on 7 threads each: ``mcc_top`` and ``mcc_top-b`` each ended ``SIGNOFF
+  PASS`` (29 checks; clocks, mutants, gate-level simulation, LVS, DRC's
+  default windows and the goals among them) in 1 h 56 min and 1 h 59 min,
+  with the figures above, now release 1.3's rows in ``runs/signoff.csv``
+  (commit 557c17c; excerpts in ``runs/signoff-record-4bde088.txt``). The
+  mutant survivor at the top is the one of releases 1.0 to 1.2
+  (``rtl/mcc_rotator.sv`` line 93).
 - The windows of the DRC deck that sign-off did not draw.
 - The margins at the top stay thin (setup +8.7 ps in B, hold +3.3 ps in A).
   The flow is deterministic at a fixed thread count, so a rebuild gives the

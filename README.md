@@ -23,14 +23,13 @@ steppings: release 1.2's RTL (commit 2e4870b) with the functional clock at
 909 ps at SS, and the same function, pins and outlines. Its layouts are built
 by commit 4bde088 (run records speed-01, the analysis of release 1.2 at
 909 ps, and speed-02, the layouts), and a clean clone of that commit rebuilds
-their DEFs byte for byte. The slice's recording run (`signoff run --record`,
-every check) ended `SIGNOFF PASS` and its figures are in `runs/signoff.csv`;
-on the tops ran sign-off's slack, electrical, power, IR and DRC checks alone
-(`--only`, each with its own output folder), the project's own checks (7 of 7
-on each stepping), `make top-equiv` and the hand-off steps. The tops'
-recording runs and the release run of 1.3 (`make signoff SIGNOFF_RELEASE=1`
-from a clean checkout) have not run, so release 1.3 is not made and release
-1.2 stays the signed-off release.
+their DEFs byte for byte. The recording runs (`signoff run --record`, every
+check) of the slice and of both tops on these layouts each ended `SIGNOFF
+PASS` (28, 29 and 29 checks, goals met), and their figures are release 1.3's
+rows in `runs/signoff.csv` (commit 557c17c, `runs/signoff-record-4bde088.txt`).
+Commit 557c17c holds release 1.3's build inputs; its release run (`make
+signoff SIGNOFF_RELEASE=1` from a clean checkout) has not ended, so release
+1.3 is not made and release 1.2 stays the signed-off release.
 
 **Status.** Release 1.2 is the signed-off release. `make signoff SIGNOFF_RELEASE=1` from a clean checkout of commit d0311cb, its build inputs, ended `make signoff: SIGNED OFF` in 2 hours 15 minutes 40 seconds (`runs/signoff-release-d0311cb.txt`): it built the slice and both tops, whose DEFs equal those of the recording runs on commit 0cee188's layouts byte for byte, and `mcc_slice`, `mcc_top` and `mcc_top-b` each ended `SIGNOFF PASS` with the release bars (29, 30 and 30 checks passed, nothing not run) and the goals of release 1.2, the record check comparing each with release 1.2's own rows in `runs/signoff.csv`; the project's own checks passed 7 of 7 on both steppings, each routed top was proved equal to its RTL, and the hand-off check, the stepping comparison, the pin-move table and the comparison of the hand-off LEFs and pin orders with release 1.1's all passed. Commit d0311cb holds the RTL of 2e4870b, the flow of 0cee188 and the sign-off goals of 60d4e4e; the commits between 1cd033b and it changed only records, documents and a bad-input case of `make checks-bad`. The record of the release is the commit that adds `runs/signoff-release-d0311cb.txt`. At d0311cb, `make signoff` (or `make slice-gds slice-views`, then `make top-gds TOP_STEPPING=a` and `b`) rebuilds DEFs equal to `runs/release-1.2.md5`. Release 1.1 (below) stays buildable from its commit.
 
@@ -69,10 +68,10 @@ testbench is locked at release 1.1's and their `tb/` is release 1.0's (release
 ## Targets and results
 
 The release 1.3 columns are the layouts of commit 4bde088 (run record
-speed-02): the slice's figures from its recording run, the tops' from
-sign-off's slack, electrical, power, IR and DRC checks alone on them, with `make
-checks`, `make handoff` and the other steps on the same layouts; they are
-work in progress until the tops' recording runs and the release run of 1.3.
+speed-02): sign-off's figures from the recording runs of the slice and of
+both tops (`runs/signoff-record-4bde088.txt`), with `make checks`, `make
+handoff` and the other steps on the same layouts; the release run of 1.3 has
+not ended.
 Release 1.2's column is its release run (`runs/signoff-release-d0311cb.txt`);
 the README of commit 392b79f has release 1.2's own table, with release 1.1
 beside it. Figures marked *estimate* rest on the SRAM's timing and power
@@ -89,8 +88,8 @@ the top; flat timing and the boundary skew read the slices' routed netlists.
 | placed cells of the block (top + 8 x slice) | A at most 117,311, B at most 116,934 | 111,725 / 111,366 | 112,604 (47,716 + 8 x 8,111) | 113,444 (48,556 + 8 x 8,111) | DEF (`scripts/cell_breakdown.py`); the slice's from its recording run |
 | SLVT share | at most 25% at each level | 0% | slice 0%, top 1.8% | top 3.4% | checks (check_slvt) |
 | clock skew at slice boundaries | within 30 ps | 18.2 / 19.5 ps (SS) | 10.5 ps (SS) | 19.6 ps (SS) | checks (clock_report) |
-| port registers' clock arrival | within 5% of the period (45.5 ps) of the mean | clocks check passes | every register within 13.8 ps of the mean at SS, TT and FF | within 17.0 ps | sign-off's clock arrivals in the slack check; its clocks check has not run on these tops |
-| port budgets, uncertainties, derates, corners | the specification's, in ps | sdc check passes | unchanged but the period and the crossing bound; the slice's sdc check passes | the same files | sdc check (slice); not run on the tops |
+| port registers' clock arrival | within 5% of the period (45.5 ps) of the mean | clocks check passes | clocks check passes (recording run); every register within 13.8 ps of the mean at SS, TT and FF | clocks check passes; within 17.0 ps | sign-off's clocks check; the arrivals from its slack check |
+| port budgets, uncertainties, derates, corners | the specification's, in ps | sdc check passes | unchanged but the period and the crossing bound; sdc check passes at both levels | the same files; sdc check passes | sdc check (recording runs) |
 | function | release 1.2's, exactly | RTL of 2e4870b | RTL of 2e4870b, unchanged; the slice's equiv and rtl checks pass; `make top-equiv` EQUIVALENT | `make top-equiv` EQUIVALENT | slice recording run; top-equiv; CI (bench at 909 ps) |
 | pins and outlines | release 1.2's | as release 1.1's | pin order and slice LEF byte-identical to release 1.1's; the top LEF equal but for the SLVT implant obstruction (four lines) | the same; stepping comparison passes, pin-move table unchanged | `make views-1.1`, `compare-steppings`, `pin-moves` |
 | slice utilization | at most 56% (rehardened slice) | 48.2% | 48.3% after global placement | the same slice | checks (utilization) |
@@ -98,7 +97,7 @@ the top; flat timing and the boundary skew read the slices' routed netlists.
 | static IR drop at the power of the SDC's clock | 0.5% slice, 2.5% top, per rail | slice 0.23%; 1.44% / 1.45% | slice 0.19% (recording run); top 1.50% (VSS); *estimate* | top 1.51% (VSS); *estimate* | sign-off's IR check |
 | channels between slices | at most 12 um, no cells | 10.37 um | 10.37 um, no cells | 10.37 um, no cells | checks (check_channels) |
 | L2 beats, lookups, slice beats per kcycle | at least 1900, 950, 950 | 2000, 1000, 1000 | 2000, 1000, 1000 at 909 ps | the same RTL | bench (slice recording run, CI) |
-| sign-off, level by level | SIGNOFF PASS at every level, release bars | PASS with the release bars (release run) | `mcc_slice` SIGNOFF PASS (28 checks, recording run, no release bars); `mcc_top` not yet recorded | `mcc_top-b` not yet recorded | `runs/signoff-record-4bde088.txt` |
+| sign-off, level by level | SIGNOFF PASS at every level, release bars | PASS with the release bars (release run) | `mcc_slice` SIGNOFF PASS (28 checks), `mcc_top` SIGNOFF PASS (29 checks), recording runs without the release bars | `mcc_top-b` SIGNOFF PASS (29 checks), recording run | `runs/signoff-record-4bde088.txt` |
 
 Release 1.3: the slice's recording run drew sign-off's default DRC windows, 36 of 70, and `signoff run --only drc` on the tops of commit 4bde088 drew 216 of 1,078 (A) and 194 of 968 (B), each level with 0 violations in the windows drawn. Release 1.2: sign-off's DRC drew its default windows in the recording runs and again in the release run: 36 of the slice's 70, 216 of the top's 1,078 (stepping A) and 194 of 968 (stepping B), each with 0 violations in the windows drawn. A second draw (`signoff run --only drc --seed 1`) ran on every level: 36 windows of the slice, 216 of top A and 194 of top B, each with 0 violations; a third (`--seed 2`, on the release run's layouts) drew as many on each level, again with 0 violations (`runs/signoff-release-d0311cb.txt`). Sign-off does not report which windows the draws share. The windows that no draw took are not checked, and no level is called DRC clean beyond the windows drawn.
 
@@ -221,7 +220,7 @@ which tool runs each step.
 - The locked limits plan the slice at 42,000 cells and the top at 32,000, where the requirements say 21,000 and 16,000; the lock is only an upper bound for the size check, so nothing fails.
 - Sign-off's DRC draws a fifth of the windows at each level (above).
 - The SRAM macro has a typical-only timing and power view: every figure that rests on it is marked as an estimate.
-- Release 1.3 is not made: the tops' recording runs (sign-off's clock audit, mutants, gate-level simulation and LVS among their checks) have not run on the layouts of commit 4bde088, and the release run (`make signoff SIGNOFF_RELEASE=1` from a clean checkout, which must rebuild those DEFs and end `SIGNOFF PASS` at every level with the release bars and the record check against release 1.3's rows) has not run. The tops' rows in `runs/signoff.csv` are still release 1.2's; the slice's are release 1.3's.
+- Release 1.3 is not made: its release run (`make signoff SIGNOFF_RELEASE=1` from a clean checkout of commit 557c17c, which must rebuild the DEFs of commit 4bde088 and end `SIGNOFF PASS` at every level with the release bars and the record check against release 1.3's rows) has not ended.
 - Release 1.3's margins at the top are thin: setup +8.7 ps (B) and hold +3.3 ps (A) at sign-off. The hand-off check, which reads each top's self-contained SDC with the late mean arrival for input maxima and output minima, gives hold -2.8 ps (A, `l2_1_req_data[25]`) and -7.4 ps (B, `l2_0_req_data[31]`) at FF on the L2 request data outputs, whose registers are SLVT; sign-off's timing of the same outputs has positive hold. An integrator who times the block by the hand-off SDC sees those figures.
 - Release 1.3's top LEF abstracts carry the SLVT implant obstruction (SLVTN, SLVTP over the outline), four lines that release 1.1's and 1.2's do not have; the rest of each LEF, the pin orders and the slice's LEF are byte-identical (`make views-1.1`).
 - Not reduced, and not planned in release 1.3: the top's setup repair buffers on the spine (6,307 of stepping A's 13,065 are the crossbar's repeaters, placed by the repair and not at a planned pitch, and their count moves between placements; at 909 ps these stages keep more than +85 ps, so they were not the period's lever, run records speed-01 and speed-02), and the double hold padding of the core descriptor inputs (in the top's port buffer and in the slice's, each level's budget counting from its own mean arrival). Release 1.2's slice clock tree (164 buffers, traced in run record mcc_slice-05) is not in release 1.3, whose slice synthesized at 909 ps has 112.
