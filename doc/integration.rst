@@ -4,22 +4,26 @@ Monocacy-MCC integration notes
 Monocacy-MCC (``mcc_top``) is one hard block in each processing cluster. It sits
 between the cluster's eight cores and its two L2 port agents, and a 288-bit bus
 between the neighbouring clusters crosses it from east to west. The block is
-built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C. Stepping A is
+built in ASAP7 at SS, 0.63 V, 100 C, for 1.1 GHz from release 1.3 (1.0 GHz up
+to release 1.2). Stepping A is
 484.92 x 219.24 um, and stepping B is 436.428 x 219.24 um.
 
 The port-level contract is the *Monocacy-MCC interface*, and the budgets and
 floorplan are in the *Monocacy-MCC specification*. This note collects what the
 chip around the block must provide, and what it receives.
 
-The block is delivered as release 1.2, its power and area recovery: release
-1.1's function, pins and outlines, with both levels of both steppings rebuilt.
-Release 1.1 was release 1.0 with one late change made in metal (ECO 1:
-``timeout`` resets to 32). The sections "Release 1.1" and "Release 1.2" below
-list what changes for an integrator. Release 1.2 was signed off by ``make
-signoff SIGNOFF_RELEASE=1`` on a clean checkout of commit d0311cb (the release
-run of 1.2), which built the slice and both tops, signed each off with the
-release bars, and built and checked the hand-off views of both steppings. The
-figures in "Release 1.2" are that run's. Unless a section says otherwise, the
+The block is delivered as release 1.3, its 1.1 GHz speed grade: release
+1.2's function, pins and outlines, with both levels of both steppings rebuilt
+for a ``clk`` period of 909 ps. Release 1.2 was the power and area recovery of
+release 1.1, and release 1.1 was release 1.0 with one late change made in
+metal (ECO 1: ``timeout`` resets to 32). The sections "Release 1.1",
+"Release 1.2" and "Release 1.3" below list what changes for an integrator.
+Release 1.3 was signed off by ``make signoff SIGNOFF_RELEASE=1`` on a clean
+checkout of commit 557c17c (the release run of 1.3), which built the slice and
+both tops, signed each off with the release bars, and built and checked the
+hand-off views of both steppings; the figures in "Release 1.3" are that run's
+or were measured on the same layouts. Release 1.2 was signed off the same way
+from commit d0311cb, and the figures in "Release 1.2" are that run's. Unless a section says otherwise, the
 figures elsewhere in this note are those of release 1.1, from the release run
 of 1.1 on a clean checkout of commit a1a8024. That run rebuilt release 1.0's
 layouts byte for byte (runs mcc_slice-04, mcc_top-05 and mcc_top-b-01),
@@ -479,16 +483,17 @@ are those of release 1.2's release run (commit d0311cb). For an integrator:
   delay cells include the kit's HB1 to HB4 cells, which release 1.1 did not
   use.
 
-Release 1.3, in progress
-------------------------
+Release 1.3
+-----------
 
 Release 1.3 is the block's 1.1 GHz speed grade: release 1.2's RTL (commit
 2e4870b) and function, pins and outlines, with both levels of both steppings
-rebuilt for a ``clk`` period of 909 ps at SS. It is not yet made: its layouts
-are built by commit 4bde088 (run record speed-02), the recording runs of the
-slice and of both tops on them passed every sign-off check, and the release
-run has not ended. The figures below are those of the recording runs and of
-``make handoff`` on the same layouts. For an integrator, against release 1.2:
+rebuilt for a ``clk`` period of 909 ps at SS. Its layouts are built by commit
+4bde088 (run record speed-02), and the release run of 1.3 from a clean
+checkout of commit 557c17c (2 hours 5 minutes 33 seconds) rebuilt them byte for byte and signed off
+every level with the release bars. The figures below are those of the
+release run and its ``make handoff``, or of the recording runs on the same
+layouts. For an integrator, against release 1.2:
 
 - **Clock.** ``clk`` runs at 1.1 GHz (909 ps) at SS; the port budgets stay
   the specification's in picoseconds (core 400, L2 550, pass-through 500), so

@@ -278,8 +278,9 @@ Releases
      - 0xFF
      - both levels of both steppings rebuilt by the flow, with release 1.1's
        outlines and pins
-   * - 1.3 (1.1 GHz speed grade; not yet made)
-     - release 1.2's RTL (commit 2e4870b), unchanged; constraints at 909 ps
+   * - 1.3 (1.1 GHz speed grade)
+     - commit 557c17c: release 1.2's RTL (commit 2e4870b), unchanged;
+       constraints at 909 ps
      - 32
      - 0xFF
      - both levels of both steppings rebuilt by the flow at 909 ps, with

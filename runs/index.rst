@@ -310,6 +310,21 @@ causes and fixes.
      - 0 (36 of 70, 216 of 1,078, 194 of 968 windows)
      - 8,111 / 47,716 / 48,556 placed cells; SLVT 0 / 1.8 / 3.4%; block
        106.75 / 106.37 mW at 1.1 GHz
+   * - release-1.3 (clean checkout, release bars)
+     - 557c17c
+     - all: mcc_slice, mcc_top, mcc_top-b
+     - make signoff SIGNOFF_RELEASE=1 from a clean checkout (2 h 5 min 33 s):
+       the layouts of speed-02 rebuilt byte for byte, SIGNOFF PASS at every
+       level (29, 30, 30 checks) with release 1.3's goals and records, own
+       checks 7 of 7 on each stepping, hand-off of both built and checked,
+       views-1.1 and the pin-move table pass (signoff-release-557c17c.txt)
+     - slice +38.8, A +9.4, B +8.7 (SS); flat A +6.3, B +7.2
+     - 0
+     - slice +4.8, A +3.3, B +4.0 (FF)
+     - layouts of speed-02
+     - 0 (36 of 70, 216 of 1,078, 194 of 968 windows)
+     - 8,111 / 47,716 / 48,556 placed cells; block 106.75 / 106.37 mW at
+       1.1 GHz
 
 Release checksums: ``release-1.0.md5`` holds the final DEFs of release 1.0's
 release run (commit fa3e2d8), and ``release-1.1.md5`` those of release 1.1's
@@ -317,7 +332,10 @@ release run (commit a1a8024, ``signoff-release-a1a8024.txt``, "final DEFs,
 md5": the slice and the two ECO'd tops). ``release-1.2.md5`` holds those of
 release 1.2's release run (commit d0311cb, ``signoff-release-d0311cb.txt``,
 "final DEFs, md5": the slice and both tops), for rebuilding it with ``make``
-from a clean checkout of that commit. ``release-1.1-views.md5`` holds the
+from a clean checkout of that commit. ``release-1.3.md5`` holds those of
+release 1.3's release run (commit 557c17c, ``signoff-release-557c17c.txt``),
+which equal the layouts of commit 4bde088 (run record speed-02).
+``release-1.1-views.md5`` holds the
 checksums of release 1.1's hand-off LEFs (both tops and the slice) and pin
 orders from the same run, under the paths where ``make handoff`` writes a
 later release's, for ``make views-1.1``.

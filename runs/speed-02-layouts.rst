@@ -323,6 +323,9 @@ Not checked here
   (commit 557c17c; excerpts in ``runs/signoff-record-4bde088.txt``). The
   mutant survivor at the top is the one of releases 1.0 to 1.2
   (``rtl/mcc_rotator.sv`` line 93).
+  The release run of 1.3 from a clean checkout of commit 557c17c then
+  rebuilt these layouts byte for byte and signed off every level with the
+  release bars (``runs/signoff-release-557c17c.txt``).
 - The windows of the DRC deck that sign-off did not draw.
 - The margins at the top stay thin (setup +8.7 ps in B, hold +3.3 ps in A).
   The flow is deterministic at a fixed thread count, so a rebuild gives the

@@ -1,4 +1,4 @@
-# Monocacy-MCC 1.2
+# Monocacy-MCC 1.3
 
 Monocacy-MCC is the multicast copy-request coalescer of a GPU processing
 cluster. It takes tile-copy descriptors from eight cores, merges requests for
@@ -10,7 +10,7 @@ release 1.2 and for 1.1 GHz in release 1.3, its speed grade: a top level
 (`mcc_top`) with a 16-entry pending table, two L2 ports and the crossbar, and
 eight copies of a hardened slice (`mcc_slice`) with two SRAMs each.
 
-<img src="runs/mcc_top.png" width="480" alt="Release 1.2's routed top of stepping A: eight slices in two rows, the spine between them, the west strip with the L2 ports, and the empty east strip that stepping B cuts off">
+<img src="runs/speed-02-mcc_top.png" width="480" alt="Release 1.3's routed top of stepping A: eight slices in two rows, the spine between them, the west strip with the L2 ports and their request queues at its ends, and the empty east strip that stepping B cuts off">
 
 The block comes in two steppings. Stepping A (`mcc_top`, 484.92 x 219.24 um)
 is the full outline. Stepping B (`mcc_top-b`, 436.428 x 219.24 um) cuts off
@@ -18,23 +18,45 @@ the east strip, which a neighbouring block takes, and moves only the `pt_in`
 pins with the edge. Both use the same RTL, synthesized netlist and hardened
 slice.
 
-**Release 1.3, in progress.** Release 1.3 is the 1.1 GHz speed grade of both
-steppings: release 1.2's RTL (commit 2e4870b) with the functional clock at
-909 ps at SS, and the same function, pins and outlines. Its layouts are built
-by commit 4bde088 (run records speed-01, the analysis of release 1.2 at
-909 ps, and speed-02, the layouts), and a clean clone of that commit rebuilds
-their DEFs byte for byte. The recording runs (`signoff run --record`, every
-check) of the slice and of both tops on these layouts each ended `SIGNOFF
-PASS` (28, 29 and 29 checks, goals met), and their figures are release 1.3's
-rows in `runs/signoff.csv` (commit 557c17c, `runs/signoff-record-4bde088.txt`).
-Commit 557c17c holds release 1.3's build inputs; its release run (`make
-signoff SIGNOFF_RELEASE=1` from a clean checkout) has not ended, so release
-1.3 is not made and release 1.2 stays the signed-off release.
+**Status.** Release 1.3, the 1.1 GHz speed grade, is the signed-off release.
+`make signoff SIGNOFF_RELEASE=1` from a clean checkout of commit 557c17c, its
+build inputs, ended `make signoff: SIGNED OFF` in 2 hours 5 minutes 33 seconds
+(`runs/signoff-release-557c17c.txt`): it built the slice and both tops, whose
+DEFs equal those of commit 4bde088's layouts (run record speed-02) byte for
+byte, and `mcc_slice`, `mcc_top` and `mcc_top-b` each ended `SIGNOFF PASS`
+with the release bars (29, 30 and 30 checks passed, nothing not run) and
+the goals of release 1.3, the record check comparing each with release 1.3's own rows in
+`runs/signoff.csv`; the project's own checks passed 7 of 7 on both
+steppings, each routed top was proved equal to its RTL, and the hand-off
+check, the stepping comparison, the pin-move table and `make views-1.1` all
+passed (the last with the exception for the SLVT implant obstruction, under
+open items). Commit 557c17c holds the RTL of 2e4870b (release 1.2's,
+unchanged), the flow of 4bde088 and the sign-off goals of 098d753; the
+commits between 4bde088 and it changed only records and documents. The
+record of the release is the commit that adds
+`runs/signoff-release-557c17c.txt`. At 557c17c, `make signoff` (or `make
+slice-gds slice-views`, then `make top-gds TOP_STEPPING=a` and `b`) rebuilds
+DEFs equal to `runs/release-1.3.md5` (`md5sum -c` from the checkout's root).
 
-**Status.** Release 1.2 is the signed-off release. `make signoff SIGNOFF_RELEASE=1` from a clean checkout of commit d0311cb, its build inputs, ended `make signoff: SIGNED OFF` in 2 hours 15 minutes 40 seconds (`runs/signoff-release-d0311cb.txt`): it built the slice and both tops, whose DEFs equal those of the recording runs on commit 0cee188's layouts byte for byte, and `mcc_slice`, `mcc_top` and `mcc_top-b` each ended `SIGNOFF PASS` with the release bars (29, 30 and 30 checks passed, nothing not run) and the goals of release 1.2, the record check comparing each with release 1.2's own rows in `runs/signoff.csv`; the project's own checks passed 7 of 7 on both steppings, each routed top was proved equal to its RTL, and the hand-off check, the stepping comparison, the pin-move table and the comparison of the hand-off LEFs and pin orders with release 1.1's all passed. Commit d0311cb holds the RTL of 2e4870b, the flow of 0cee188 and the sign-off goals of 60d4e4e; the commits between 1cd033b and it changed only records, documents and a bad-input case of `make checks-bad`. The record of the release is the commit that adds `runs/signoff-release-d0311cb.txt`. At d0311cb, `make signoff` (or `make slice-gds slice-views`, then `make top-gds TOP_STEPPING=a` and `b`) rebuilds DEFs equal to `runs/release-1.2.md5`. Release 1.1 (below) stays buildable from its commit.
+**Release 1.3** is the block's 1.1 GHz speed grade: release 1.2's RTL and
+function, pins and outlines, with the functional clock at 909 ps at SS and
+both levels of both steppings rebuilt (run records speed-01, the analysis of
+release 1.2 at 909 ps, and speed-02, the layouts). SLVT cells are loaded but
+barred everywhere except a swap after the clock tree, scored by slack gained
+per cell (none in the slice, 1.8% of the top's cells in stepping A and 3.4%
+in B); clock gates are LVT; the L2 request queues sit in regions beside their
+ports; and the registers behind the L2 ready inputs are clocked toward the
+mean arrival. The block's power at TT on sign-off's workload is 106.75 mW
+(A) and 106.37 mW (B) at 1.1 GHz, against 100.6 and 100.4 mW at 1.0 GHz.
 
 **Release 1.2** is the block's power and area recovery: the same function,
 pins and outlines as release 1.1, with both levels of both steppings rebuilt.
+It was signed off by `make signoff SIGNOFF_RELEASE=1` from a clean checkout
+of commit d0311cb, its build inputs, in 2 hours 15 minutes 40 seconds
+(`runs/signoff-release-d0311cb.txt`), and stays buildable from that commit:
+at d0311cb, `make signoff` (or `make slice-gds slice-views`, then `make
+top-gds TOP_STEPPING=a` and `b`) rebuilds DEFs equal to
+`runs/release-1.2.md5`.
 Its RTL is commit f517025's (release 1.1's RTL with ECO 1 folded in: `timeout`
 resets to 32) with one change from the specification's RTL change list, a
 clock gate in front of each landing SRAM, which sign-off's power report showed
@@ -67,11 +89,12 @@ testbench is locked at release 1.1's and their `tb/` is release 1.0's (release
 
 ## Targets and results
 
-The release 1.3 columns are the layouts of commit 4bde088 (run record
-speed-02): sign-off's figures from the recording runs of the slice and of
-both tops (`runs/signoff-record-4bde088.txt`), with `make checks`, `make
-handoff` and the other steps on the same layouts; the release run of 1.3 has
-not ended.
+The release 1.3 columns are release 1.3's release run
+(`runs/signoff-release-557c17c.txt`), which rebuilt the layouts of commit
+4bde088 (run record speed-02) byte for byte: sign-off's figures and the
+project's checks from that run; the placed cells, the SLVT shares and the
+port registers' arrivals were counted on the same DEFs in run record
+speed-02.
 Release 1.2's column is its release run (`runs/signoff-release-d0311cb.txt`);
 the README of commit 392b79f has release 1.2's own table, with release 1.1
 beside it. Figures marked *estimate* rest on the SRAM's timing and power
@@ -81,25 +104,25 @@ the top; flat timing and the boundary skew read the slices' routed netlists.
 | target | limit (release 1.3) | release 1.2 at 1.0 GHz (A / B) | release 1.3, stepping A | release 1.3, stepping B | from |
 |---|---|---|---|---|---|
 | clock | 909 ps (1.1 GHz) at SS, 5% OCV, 30 ps setup and 8 ps hold uncertainty; `period_ns` at most 0.909 at every level | 1,000 ps | 909 ps at every level | 909 ps | SDC and goals |
-| setup and hold, slice | no negative slack, both modes, SS and FF | +114.6 / +1.4 ps | setup +38.8 ps (SS), hold +4.8 ps (FF); *estimate* | the same slice | `mcc_slice` recording run, `SIGNOFF PASS` |
+| setup and hold, slice | no negative slack, both modes, SS and FF | +114.6 / +1.4 ps | setup +38.8 ps (SS), hold +4.8 ps (FF); *estimate* | the same slice | `mcc_slice`'s slack check |
 | setup and hold, top | no negative slack, both modes, SS and FF | +33.9 / +6.1 ps (A), +41.2 / +6.9 ps (B) | setup +9.4 ps (SS), hold +3.3 ps (FF); *estimate* | setup +8.7 ps, hold +4.0 ps; *estimate* | sign-off's slack check |
 | flat timing across the hierarchy | no negative slack, both modes, SS and FF | +25.4 / +7.6 ps (A), +30.1 / +7.7 ps (B) | setup +6.3 ps (SS), hold +6.2 ps (FF) | setup +7.2 ps, hold +4.1 ps | checks (flat_timing) |
 | block power at TT, sign-off's workload at the SDC's clock | A at most 108.6 mW, B at most 108.4 mW | 100.6 / 100.4 mW at 1.0 GHz | 106.75 mW at 1.1 GHz (the top's own 23.5, eight slices at 10.40); *estimate* | 106.37 mW (the top's own 23.2); *estimate* | sign-off's power check |
-| placed cells of the block (top + 8 x slice) | A at most 117,311, B at most 116,934 | 111,725 / 111,366 | 112,604 (47,716 + 8 x 8,111) | 113,444 (48,556 + 8 x 8,111) | DEF (`scripts/cell_breakdown.py`); the slice's from its recording run |
+| placed cells of the block (top + 8 x slice) | A at most 117,311, B at most 116,934 | 111,725 / 111,366 | 112,604 (47,716 + 8 x 8,111) | 113,444 (48,556 + 8 x 8,111) | DEF (`scripts/cell_breakdown.py`); the slice's from its goals check |
 | SLVT share | at most 25% at each level | 0% | slice 0%, top 1.8% | top 3.4% | checks (check_slvt) |
 | clock skew at slice boundaries | within 30 ps | 18.2 / 19.5 ps (SS) | 10.5 ps (SS) | 19.6 ps (SS) | checks (clock_report) |
-| port registers' clock arrival | within 5% of the period (45.5 ps) of the mean | clocks check passes | clocks check passes (recording run); every register within 13.8 ps of the mean at SS, TT and FF | clocks check passes; within 17.0 ps | sign-off's clocks check; the arrivals from its slack check |
-| port budgets, uncertainties, derates, corners | the specification's, in ps | sdc check passes | unchanged but the period and the crossing bound; sdc check passes at both levels | the same files; sdc check passes | sdc check (recording runs) |
-| function | release 1.2's, exactly | RTL of 2e4870b | RTL of 2e4870b, unchanged; the slice's equiv and rtl checks pass; `make top-equiv` EQUIVALENT | `make top-equiv` EQUIVALENT | slice recording run; top-equiv; CI (bench at 909 ps) |
+| port registers' clock arrival | within 5% of the period (45.5 ps) of the mean | clocks check passes | clocks check passes; every register within 13.8 ps of the mean at SS, TT and FF | clocks check passes; within 17.0 ps | sign-off's clocks check; the arrivals from its slack check (speed-02) |
+| port budgets, uncertainties, derates, corners | the specification's, in ps | sdc check passes | unchanged but the period and the crossing bound; sdc check passes at both levels | the same files; sdc check passes | sdc check |
+| function | release 1.2's, exactly | RTL of 2e4870b | RTL of 2e4870b, unchanged; sign-off's equiv and rtl checks pass at every level; `make top-equiv` EQUIVALENT | `make top-equiv` EQUIVALENT | sign-off's equiv and rtl checks; top-equiv; CI (bench at 909 ps) |
 | pins and outlines | release 1.2's | as release 1.1's | pin order and slice LEF byte-identical to release 1.1's; the top LEF equal but for the SLVT implant obstruction (four lines) | the same; stepping comparison passes, pin-move table unchanged | `make views-1.1`, `compare-steppings`, `pin-moves` |
 | slice utilization | at most 56% (rehardened slice) | 48.2% | 48.3% after global placement | the same slice | checks (utilization) |
 | full scan | every flop on a chain, each chain shifts | 24 chains shift | 24 chains shift | 24 chains shift | checks (scan_shift_sim) |
-| static IR drop at the power of the SDC's clock | 0.5% slice, 2.5% top, per rail | slice 0.23%; 1.44% / 1.45% | slice 0.19% (recording run); top 1.50% (VSS); *estimate* | top 1.51% (VSS); *estimate* | sign-off's IR check |
+| static IR drop at the power of the SDC's clock | 0.5% slice, 2.5% top, per rail | slice 0.23%; 1.44% / 1.45% | slice 0.19%; top 1.50% (VSS); *estimate* | top 1.51% (VSS); *estimate* | sign-off's IR check |
 | channels between slices | at most 12 um, no cells | 10.37 um | 10.37 um, no cells | 10.37 um, no cells | checks (check_channels) |
-| L2 beats, lookups, slice beats per kcycle | at least 1900, 950, 950 | 2000, 1000, 1000 | 2000, 1000, 1000 at 909 ps | the same RTL | bench (slice recording run, CI) |
-| sign-off, level by level | SIGNOFF PASS at every level, release bars | PASS with the release bars (release run) | `mcc_slice` SIGNOFF PASS (28 checks), `mcc_top` SIGNOFF PASS (29 checks), recording runs without the release bars | `mcc_top-b` SIGNOFF PASS (29 checks), recording run | `runs/signoff-record-4bde088.txt` |
+| L2 beats, lookups, slice beats per kcycle | at least 1900, 950, 950 | 2000, 1000, 1000 | 2000, 1000, 1000 at 909 ps | the same RTL | bench (sign-off at every level; CI) |
+| sign-off, level by level | SIGNOFF PASS at every level, release bars | PASS with the release bars (release run) | `mcc_slice` SIGNOFF PASS (29 checks), `mcc_top` SIGNOFF PASS (30 checks), release bars, nothing not run | `mcc_top-b` SIGNOFF PASS (30 checks), release bars | release run (`runs/signoff-release-557c17c.txt`) |
 
-Release 1.3: the slice's recording run drew sign-off's default DRC windows, 36 of 70, and `signoff run --only drc` on the tops of commit 4bde088 drew 216 of 1,078 (A) and 194 of 968 (B), each level with 0 violations in the windows drawn. Release 1.2: sign-off's DRC drew its default windows in the recording runs and again in the release run: 36 of the slice's 70, 216 of the top's 1,078 (stepping A) and 194 of 968 (stepping B), each with 0 violations in the windows drawn. A second draw (`signoff run --only drc --seed 1`) ran on every level: 36 windows of the slice, 216 of top A and 194 of top B, each with 0 violations; a third (`--seed 2`, on the release run's layouts) drew as many on each level, again with 0 violations (`runs/signoff-release-d0311cb.txt`). Sign-off does not report which windows the draws share. The windows that no draw took are not checked, and no level is called DRC clean beyond the windows drawn.
+Release 1.3: sign-off's DRC drew its default windows in the recording runs and again in the release run, 36 of the slice's 70, 216 of the top's 1,078 (stepping A) and 194 of 968 (stepping B), each level with 0 violations in the windows drawn; no other draw ran on release 1.3's layouts. Release 1.2: sign-off's DRC drew its default windows in the recording runs and again in the release run: 36 of the slice's 70, 216 of the top's 1,078 (stepping A) and 194 of 968 (stepping B), each with 0 violations in the windows drawn. A second draw (`signoff run --only drc --seed 1`) ran on every level: 36 windows of the slice, 216 of top A and 194 of top B, each with 0 violations; a third (`--seed 2`, on the release run's layouts) drew as many on each level, again with 0 violations (`runs/signoff-release-d0311cb.txt`). Sign-off does not report which windows the draws share. The windows that no draw took are not checked, and no level is called DRC clean beyond the windows drawn.
 
 ## Sign-off from a clean checkout
 
@@ -119,22 +142,20 @@ SS, TT and FF, final netlist with scan, SPEF, SDC per mode and corner and pin
 order into `build/handoff/a` and `build/handoff/b`, with the slice's views in
 `slice/`; none of them is committed. The *Monocacy-MCC integration notes*
 say how to read them and list what changes for an
-integrator from release 1.1 to 1.2.
+integrator from release 1.1 to 1.2 and from 1.2 to 1.3.
 
 ## Layouts
 
-The picture at the top is release 1.2's routed top of stepping A (run
-mcc_top-06). Below are stepping B's top and the slice (run mcc_slice-05), drawn
-by `make top-picture TOP_STEPPING=b` and `make slice-picture`.
+The picture at the top is release 1.3's routed top of stepping A (run record
+speed-02, commit 4bde088). Below are stepping B's top and the slice, drawn
+by `make top-picture TOP_STEPPING=b` and `make slice-picture`. The L2
+request queues sit at the north and south ends of the west strip, beside
+their ports. Release 1.2's pictures are `runs/mcc_top.png`,
+`runs/mcc_top-b.png` and `runs/mcc_slice.png`.
 
-![Release 1.2's routed top of stepping B, 48.492 um narrower, with the pt_in pins moved west with the edge](runs/mcc_top-b.png)
+![Release 1.3's routed top of stepping B, 48.492 um narrower, with the pt_in pins moved west with the edge](runs/speed-02-mcc_top-b.png)
 
-![Release 1.2's routed slice, with its two SRAMs at the side edges](runs/mcc_slice.png)
-
-Release 1.3's layouts, work in progress (run record speed-02, commit 4bde088):
-`runs/speed-02-mcc_top.png`, `runs/speed-02-mcc_top-b.png` and
-`runs/speed-02-mcc_slice.png`. The L2 request queues now sit at the north and
-south ends of the west strip, beside their ports.
+![Release 1.3's routed slice, with its two SRAMs at the side edges](runs/speed-02-mcc_slice.png)
 
 ## Building and testing
 
@@ -210,7 +231,7 @@ which tool runs each step.
 | `flow/` | floorplan, power grid, placement, clock tree and routing scripts and settings |
 | `tools/` | everything that names a tool |
 | `scripts/` | the project's own checks and analysis scripts |
-| `signoff/` | sign-off configurations, the specification's limits, the goals of release 1.2 and the open items |
+| `signoff/` | sign-off configurations, the specification's limits, the goals of release 1.3 and the open items |
 | `doc/` | the specification, interface, review table, protocol models and integration notes |
 | `runs/` | run records, layout pictures, sign-off excerpts, release checksums and sign-off's record of figures |
 
@@ -220,8 +241,7 @@ which tool runs each step.
 - The locked limits plan the slice at 42,000 cells and the top at 32,000, where the requirements say 21,000 and 16,000; the lock is only an upper bound for the size check, so nothing fails.
 - Sign-off's DRC draws a fifth of the windows at each level (above).
 - The SRAM macro has a typical-only timing and power view: every figure that rests on it is marked as an estimate.
-- Release 1.3 is not made: its release run (`make signoff SIGNOFF_RELEASE=1` from a clean checkout of commit 557c17c, which must rebuild the DEFs of commit 4bde088 and end `SIGNOFF PASS` at every level with the release bars and the record check against release 1.3's rows) has not ended.
-- Release 1.3's margins at the top are thin: setup +8.7 ps (B) and hold +3.3 ps (A) at sign-off. The hand-off check, which reads each top's self-contained SDC with the late mean arrival for input maxima and output minima, gives hold -2.8 ps (A, `l2_1_req_data[25]`) and -7.4 ps (B, `l2_0_req_data[31]`) at FF on the L2 request data outputs, whose registers are SLVT; sign-off's timing of the same outputs has positive hold. An integrator who times the block by the hand-off SDC sees those figures.
+- Release 1.3's margins at the top are thin: setup +8.7 ps (B) and hold +3.3 ps (A) at sign-off. The hand-off check, which reads each top's self-contained SDC with the late mean arrival for input maxima and output minima, gives hold -2.8 ps (A, `l2_1_req_data[25]`) and -7.4 ps (B, `l2_0_req_data[31]`; -0.4 ps at SS) at FF on the L2 request data outputs, whose registers are SLVT; sign-off's timing of the same outputs has positive hold. An integrator who times the block by the hand-off SDC sees those figures.
 - Release 1.3's top LEF abstracts carry the SLVT implant obstruction (SLVTN, SLVTP over the outline), four lines that release 1.1's and 1.2's do not have; the rest of each LEF, the pin orders and the slice's LEF are byte-identical (`make views-1.1`).
 - Not reduced, and not planned in release 1.3: the top's setup repair buffers on the spine (6,307 of stepping A's 13,065 are the crossbar's repeaters, placed by the repair and not at a planned pitch, and their count moves between placements; at 909 ps these stages keep more than +85 ps, so they were not the period's lever, run records speed-01 and speed-02), and the double hold padding of the core descriptor inputs (in the top's port buffer and in the slice's, each level's budget counting from its own mean arrival). Release 1.2's slice clock tree (164 buffers, traced in run record mcc_slice-05) is not in release 1.3, whose slice synthesized at 909 ps has 112.
 - Releases 1.0 and 1.1 rebuild from their commits, but their own sign-off now fails the lock check, since the testbench is locked at release 1.1's and their `tb/` is release 1.0's.
