@@ -326,7 +326,10 @@ Not checked here
   The release run of 1.3 from a clean checkout of commit 557c17c then
   rebuilt these layouts byte for byte and signed off every level with the
   release bars (``runs/signoff-release-557c17c.txt``).
-- The windows of the DRC deck that sign-off did not draw.
+- The windows of the DRC deck that sign-off did not draw. A second draw
+  (``--seed 1``) on these layouts took 36 windows of the slice, 216 of top A
+  and 194 of top B, each with 0 violations (8 min 39 s, 62 min 12 s and
+  59 min 1 s); sign-off does not say which windows the draws share.
 - The margins at the top stay thin (setup +8.7 ps in B, hold +3.3 ps in A).
   The flow is deterministic at a fixed thread count, so a rebuild gives the
   same layouts (above), but any change to the top's inputs moves them.

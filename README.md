@@ -122,7 +122,7 @@ the top; flat timing and the boundary skew read the slices' routed netlists.
 | L2 beats, lookups, slice beats per kcycle | at least 1900, 950, 950 | 2000, 1000, 1000 | 2000, 1000, 1000 at 909 ps | the same RTL | bench (sign-off at every level; CI) |
 | sign-off, level by level | SIGNOFF PASS at every level, release bars | PASS with the release bars (release run) | `mcc_slice` SIGNOFF PASS (29 checks), `mcc_top` SIGNOFF PASS (30 checks), release bars, nothing not run | `mcc_top-b` SIGNOFF PASS (30 checks), release bars | release run (`runs/signoff-release-557c17c.txt`) |
 
-Release 1.3: sign-off's DRC drew its default windows in the recording runs and again in the release run, 36 of the slice's 70, 216 of the top's 1,078 (stepping A) and 194 of 968 (stepping B), each level with 0 violations in the windows drawn; no other draw ran on release 1.3's layouts. Release 1.2: sign-off's DRC drew its default windows in the recording runs and again in the release run: 36 of the slice's 70, 216 of the top's 1,078 (stepping A) and 194 of 968 (stepping B), each with 0 violations in the windows drawn. A second draw (`signoff run --only drc --seed 1`) ran on every level: 36 windows of the slice, 216 of top A and 194 of top B, each with 0 violations; a third (`--seed 2`, on the release run's layouts) drew as many on each level, again with 0 violations (`runs/signoff-release-d0311cb.txt`). Sign-off does not report which windows the draws share. The windows that no draw took are not checked, and no level is called DRC clean beyond the windows drawn.
+Release 1.3: sign-off's DRC drew its default windows in the recording runs and again in the release run, 36 of the slice's 70, 216 of the top's 1,078 (stepping A) and 194 of 968 (stepping B), each level with 0 violations in the windows drawn. A second draw (`signoff run --only drc --seed 1`, own output folders) on the same layouts drew as many windows on each level, again with 0 violations (`runs/signoff-record-4bde088.txt`). Release 1.2: sign-off's DRC drew its default windows in the recording runs and again in the release run: 36 of the slice's 70, 216 of the top's 1,078 (stepping A) and 194 of 968 (stepping B), each with 0 violations in the windows drawn. A second draw (`signoff run --only drc --seed 1`) ran on every level: 36 windows of the slice, 216 of top A and 194 of top B, each with 0 violations; a third (`--seed 2`, on the release run's layouts) drew as many on each level, again with 0 violations (`runs/signoff-release-d0311cb.txt`). Sign-off does not report which windows the draws share. The windows that no draw took are not checked, and no level is called DRC clean beyond the windows drawn.
 
 ## Sign-off from a clean checkout
 
