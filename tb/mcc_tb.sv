@@ -760,6 +760,28 @@ module mcc_tb;
                copy_of(tile, 3).accept_edge - copy_of(tile, 2).accept_edge);
     end
 
+    // Two cores in one cycle, naming no partners
+    for (int trial = 0; trial < CORES; trial++) begin
+      tile = new_tile();
+      start = cycle + 3;
+      send(trial, make_desc(trial, tile, 300, 0, 3, 1, 8'h00), start);
+      send((trial + 3) % CORES, make_desc((trial + 3) % CORES, tile, 300, 7, 3, 1, 8'h00), start);
+      wait_quiet("same cycle, no partners");
+      expect_fetches(tile, 1, "same cycle, no partners");
+    end
+
+    // A partner completes the expected set, and a third core asks with it
+    for (int trial = 0; trial < CORES; trial++) begin
+      tile = new_tile();
+      send(trial, make_desc(trial, tile, 256, 0, 3, 1, 8'(1 << ((trial + 1) % CORES))));
+      step(12);
+      start = cycle + 3;
+      send((trial + 1) % CORES, make_desc((trial + 1) % CORES, tile, 256, 5, 3, 1, 8'h00), start);
+      send((trial + 2) % CORES, make_desc((trial + 2) % CORES, tile, 256, 9, 3, 1, 8'h00), start);
+      wait_quiet("completing partner and a third core");
+      expect_fetches(tile, 1, "completing partner and a third core");
+    end
+
     // All eight cores in one cycle, lengths differing
     tile = new_tile();
     start = cycle + 3;
