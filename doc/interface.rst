@@ -426,11 +426,14 @@ With ``merge_enable[c]`` clear the lookup does no compare. It takes a free entry
 that accepts no merges and is ready to issue at once, or waits as above.
 
 A lookup that allocates or merges at edge *e* is seen by the lookup at edge
-*e* + 1, so a partner that arrives in the next cycle merges.
+*e* + 1. An entry that a lookup allocated or merged into at edge *e* does not
+issue at edge *e* + 1, however it became ready, so a partner that arrives in the
+next cycle merges.
 
 Issue. A gathering entry is ready when every core in its expected set that has
 ``merge_enable`` set is in its mask, when its timer has expired, or when a full
-table forced it. An entry that accepts no merges is ready at once. A ready entry
+table forced it, but not in the cycle after a lookup allocated or merged into it. An
+entry that accepts no merges is ready at once. A ready entry
 issues when every slice in its mask has a free landing buffer and is the
 destination of no issued fetch. At most one entry issues a cycle, the oldest
 that can. A younger entry may not issue to any slice in the mask of the oldest
@@ -468,9 +471,10 @@ Where requests meet
      - the partner merges into the lower-index of the two entries only
    * - a late partner after the entry issued
      - takes its own entry and makes its own fetch
-   * - a partner in the cycle in which the entry issues
-     - takes its own entry and makes its own fetch. If the entry's timer expired
-       but it could not issue, the partner merges.
+   * - a partner in the cycle in which the entry issues (two or more cycles
+       after the last lookup that allocated or merged into it)
+     - takes its own entry and makes its own fetch. If the entry was ready but
+       could not issue, the partner merges.
    * - merged copies of unequal length
      - the fetch carries the larger beat count in either order; each slice writes
        and counts only its own copy's bytes

@@ -160,14 +160,16 @@ Pipeline model
 One rule, ``clock``, computes a whole cycle from the registers at its start, as
 the RTL does. The issue choice and the lookup both read that state, and the
 lookup leaves out the entry that issues. The updates land together at the edge,
-so the lookup of the next cycle sees every allocation and merge. Between edges
+so the lookup of the next cycle sees every allocation and merge, and an entry
+that a lookup allocated or merged into is not ready in that next cycle. Between edges
 the environment sets the inputs in any combination: a slice loads its lookup
 register, L2 takes a request, the last beat of a fetch passes the crossbar, a
 slice releases a buffer, a timer expires, the time base stops or restarts, and
 a configuration packet toggles ``merge_enable`` of core 1.
 
 The model holds every entry's state, key, mask, expected set, no-merge flag,
-timer expired flag and age, the round-robin grant, the slices' busy bits and
+timer expired flag, written flag (allocated or merged into at the last edge)
+and age, the round-robin grant, the slices' busy bits and
 buffer counts, the request register of each port and each port's beats
 outstanding. Its stalls are the two the specification states, a lookup waiting
 on a full table and an issue waiting on the port's request register. It has no
@@ -187,6 +189,9 @@ bypass beyond the one-cycle merge loop.
    * - no issue to a busy slice
      - at issue every destination is idle and has a free buffer, and a slice is
        the destination of one fetch in flight at most
+   * - a partner in the next cycle merges
+     - an entry that a lookup allocated or merged into at the last edge does not
+       issue, whatever made it ready
    * - merging disabled
      - a no-merge entry holds its own core only and is ready at once
    * - starvation freedom
@@ -197,13 +202,15 @@ bypass beyond the one-cycle merge loop.
      - from every state the table can drain (rumur's liveness)
    * - reach
      - covers for a lookup waiting on a full table, two gathering entries with
-       one key, a blocked no-merge entry, a blocked broadcast entry, a slice
-       without a free buffer and both ports holding a request
+       one key, a blocked no-merge entry, a blocked broadcast entry, a complete
+       entry held back for a partner, a slice without a free buffer and both
+       ports holding a request
 
 The pipeline model leaves out the following. It has two slices, two entries,
 two keys and two ports, and every fetch is one beat. Every lookup names the
 other core as its partner. A lookup without partners behaves as one whose timer
-expires before the next edge, which the timer rule already covers.
+expires before the next edge, which the timer rule already covers, and its entry
+is held back for the cycle after its allocation in the same way.
 ``merge_enable`` changes for core 1 only, and configuration takes effect at
 once. A version with three entries ran past five minutes (4.4 million states
 after 337 s on one thread, unfinished) and was cut to two.
@@ -211,8 +218,7 @@ after 337 s on one thread, unfinished) and was cut to two.
 Results
 -------
 
-Both models pass. The times are from ``make model MODEL_THREADS=2`` on a busy
-machine.
+Both models pass. The times are from ``make model MODEL_THREADS=8``.
 
 .. list-table::
    :header-rows: 1
@@ -224,11 +230,11 @@ machine.
    * - message model
      - 1,289,804
      - 4,972,148
-     - 85 to 121 s
+     - 76 to 82 s
    * - pipeline model
-     - 515,376
-     - 3,081,636
-     - 32 to 39 s
+     - 805,680
+     - 4,893,012
+     - 30 to 33 s
 
 We also seeded a fault into a copy of each model to make sure that its checks
 can fail.
@@ -244,6 +250,8 @@ can fail.
        (messages)
    * - a lookup may merge into the entry that issues, or into an issued one
      - issue to a busy slice (pipeline), two fetches to one slice (messages)
+   * - an entry written at the last edge may issue (pipeline model)
+     - an entry issues in the cycle after a lookup wrote it
    * - issue ignores the busy bits
      - two fetches to one slice
    * - a lookup merges into a no-merge entry

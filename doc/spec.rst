@@ -328,6 +328,21 @@ rtl-equiv-bad`` shows a wrong version of the change failing that proof.
      - ``make rtl-equiv``: ``mcc_sram_64x256`` equal to f517025's (eqcheck,
        with the fakeram model, memories as registers)
 
+RTL change after release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One functional change follows release 1.3. An entry that a lookup allocates or
+merges into at edge *e* is not ready at edge *e* + 1, so that a partner whose
+lookup comes in the next cycle merges even when the entry is complete at once
+(*Monocacy-MCC interface*, "Pending table" and "Where requests meet"). Before
+it, such an entry issued at edge *e* + 1 and the partner made a second fetch of
+the same tile. ``mcc_pending`` now registers readiness as 0 for an entry that a
+merging lookup allocates or that a lookup merges into, and forms it again from
+the stored state in the next cycle. An entry that accepts no merges is still
+ready at once. The testbench's ``merge`` run holds both cases (two cores in one
+cycle naming no partners, and a partner that completes the expected set with a
+third core in the same cycle), which failed with 16 errors before the change.
+
 Partition boundary
 ------------------
 
@@ -461,6 +476,8 @@ because it cannot be pipelined.
 
 The issue choice of the same cycle enters the loop, because a lookup must not
 merge into the entry that issues. It is computed from registered state alone.
+An entry that the lookup allocates or merges into has its readiness registered
+as 0, which takes a term out of the loop's end rather than adding one.
 While it settles, the lookup finds its two lowest-index hits, and the issue
 choice then only picks between them. The second hit is taken when the first is
 the entry that issues. The lowest free entry is also picked from registered

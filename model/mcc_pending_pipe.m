@@ -43,6 +43,7 @@ type
     expected: mask_t;
     no_merge: boolean;
     expired: boolean;
+    written: boolean;
     rank: rank_t;
     port: port_t;
     issued_mask: mask_t;
@@ -93,6 +94,10 @@ end;
 function is_ready(e: entry_t): boolean;
 begin
   if table[e].status != GATHERING then
+    return false;
+  end;
+  -- allocated or merged into at the last edge: a partner may still merge
+  if table[e].written then
     return false;
   end;
   if table[e].no_merge | table[e].expired | time_base_stopped then
@@ -208,6 +213,7 @@ var
   free_entry: entry_or_none_t;
   forced: entry_or_none_t;
   passed: array [entry_t] of boolean;
+  held: array [entry_t] of boolean;
   allocated: boolean;
   old_rank: array [entry_t] of rank_t;
   younger: count_t;
@@ -220,6 +226,11 @@ begin
       able[e] := is_able(e);
     end;
     passed[e] := table[e].status = PASSED;
+    held[e] := false;
+    if table[e].status = GATHERING then
+      held[e] := table[e].written;
+      table[e].written := false;
+    end;
   end;
 
   oldest_ready := NO_ENTRY;
@@ -330,6 +341,7 @@ begin
     if target != NO_ENTRY then
       assert table[target].status = GATHERING & target != winner "merge into an entry that is not gathering";
       table[target].mask[chosen] := true;
+      table[target].written := true;
       for s: slice_t do
         if s != chosen & lookup[chosen].partners[s] then
           table[target].expected[s] := true;
@@ -350,6 +362,7 @@ begin
       end;
       table[free_entry].no_merge := !merge_enable[chosen];
       table[free_entry].expired := false;
+      table[free_entry].written := merge_enable[chosen];
       -- a no-merge entry is ready at once and never compared
       if !merge_enable[chosen] then
         undefine table[free_entry].key;
@@ -398,6 +411,7 @@ begin
 
   -- issue
   if winner != NO_ENTRY then
+    assert !held[winner] "an entry issues in the cycle after a lookup wrote it";
     for s: slice_t do
       if table[winner].mask[s] then
         assert !busy[s] "issue to a busy slice";
@@ -412,6 +426,7 @@ begin
     undefine table[winner].no_merge;
     undefine table[winner].expected;
     undefine table[winner].expired;
+    undefine table[winner].written;
     table[winner].overtaken := 0;
     request[port].valid := true;
     request[port].tag := winner;
@@ -458,7 +473,7 @@ end;
 
 -- Every lookup names the other core as its partner. A lookup without partners
 -- behaves as one whose timer expires before the next edge, which the timer
--- rule already covers.
+-- rule already covers: its entry is still held back for the cycle after it.
 ruleset s: slice_t; k: key_t do
   rule "slice offers a lookup"
     !lookup[s].valid
@@ -616,6 +631,13 @@ cover "a no-merge entry waits to issue"
 
 cover "a broadcast entry is ready and blocked"
   exists e: entry_t do is_ready(e) & holders_of(e) = SLICES & !is_able(e) end;
+
+cover "a complete entry is held back for a partner"
+  exists e: entry_t do
+    table[e].status = GATHERING & table[e].written & !table[e].no_merge
+    & (table[e].expired | time_base_stopped
+       | forall c: slice_t do (table[e].expected[c] & merge_enable[c]) -> table[e].mask[c] end)
+  end;
 
 cover "a slice has no free buffer"
   exists s: slice_t do !has_free_buffer(s) end;

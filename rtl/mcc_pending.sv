@@ -2,7 +2,9 @@
 // Each cycle one lookup is compared on (tile, phase) with the gathering entries
 // and merges into the lowest-index hit, or else takes the lowest free entry.
 // In parallel the oldest ready entry whose slices are open is chosen from
-// registered state to issue, and no lookup merges into it in that cycle.
+// registered state to issue, and no lookup merges into it in that cycle. An
+// entry that accepts merges is not ready in the cycle after a lookup allocated
+// or merged into it, so a partner arriving in that cycle still merges.
 module mcc_pending (
   input  logic         clk,
   input  logic         rst_n,
@@ -223,16 +225,10 @@ module mcc_pending (
     end
   end
 
-  // Readiness of a new entry, the same for every entry
-  logic complete_alloc;
-
-  assign complete_alloc = ((lookup_partners & merge_enable & ~lookup_core) == '0);
-
   for (genvar i = 0; i < ENTRIES; i++) begin : gen_entry
     logic [7:0] timer_next;
     logic       expired_next;
     logic       forced_next;
-    logic       complete_merge;
     logic       complete_hold;
     logic       ready_next;
 
@@ -253,16 +249,15 @@ module mcc_pending (
     assign forced_next = forced_q[i] || (full && oldest_gathering[i]);
 
     // Readiness is registered from the next state, so issue selection starts
-    // from flops. The completion test is formed for each outcome of the lookup.
-    assign complete_merge = (((entry_expected[i] | lookup_partners) & merge_enable & ~(entry_mask[i] | lookup_core)) == '0);
-    assign complete_hold  = ((entry_expected[i] & merge_enable & ~entry_mask[i]) == '0);
+    // from flops. A lookup that allocates or merges holds the entry back for a
+    // cycle, and the cycle after re-forms its readiness from the stored state.
+    assign complete_hold = ((entry_expected[i] & merge_enable & ~entry_mask[i]) == '0);
 
     always_comb begin
       if (alloc_sel[i]) begin
-        ready_next = !lookup_merge || complete_alloc || expired_next || absent;
-      end else if (gathering[i] && !issue_now[i]) begin
-        ready_next = entry_nomerge[i] || forced_next || expired_next || absent
-                     || (merge_sel[i] ? complete_merge : complete_hold);
+        ready_next = !lookup_merge;
+      end else if (gathering[i] && !issue_now[i] && !merge_sel[i]) begin
+        ready_next = entry_nomerge[i] || forced_next || expired_next || absent || complete_hold;
       end else begin
         ready_next = 1'b0;
       end
@@ -468,6 +463,11 @@ module mcc_pending (
 
   // Checks
   logic [ENTRIES-1:0] complete_now;
+  bit   [ENTRIES-1:0] written_q;
+
+  always_ff @(posedge clk) begin
+    written_q <= merge_sel | (lookup_merge ? alloc_sel : '0);
+  end
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
@@ -492,7 +492,13 @@ module mcc_pending (
 
   property ready_matches_state;
     @(posedge clk) disable iff (!checks_armed || reset_n_q !== 1'b1)
-      ready_q == (gathering & (entry_nomerge | forced_q | expired_q | {ENTRIES{absent_q}} | complete_now));
+      ready_q == (gathering & ~written_q
+                  & (entry_nomerge | forced_q | expired_q | {ENTRIES{absent_q}} | complete_now));
+  endproperty
+
+  property no_issue_after_write;
+    @(posedge clk) disable iff (!checks_armed || reset_n_q !== 1'b1)
+      (issue_now & written_q) == '0;
   endproperty
 
   property done_of_issued;
@@ -504,6 +510,7 @@ module mcc_pending (
   assert property (one_issue);
   assert property (issue_to_idle_slices);
   assert property (ready_matches_state);
+  assert property (no_issue_after_write);
   assert property (done_of_issued);
 
 endmodule
