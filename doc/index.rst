@@ -2,8 +2,8 @@ Monocacy-MCC documents
 ======================
 
 Monocacy-MCC is the multicast copy-request coalescer of a GPU processing
-cluster, built in ASAP7 for 1.0 GHz. Its documents, in the order in which a new
-reader would take them:
+cluster, built in ASAP7 for 1.1 GHz (1.0 GHz up to release 1.2). Its
+documents, in the order in which a new reader would take them:
 
 *Monocacy-MCC interface*
    What is seen at the ports and in the configuration registers, with the

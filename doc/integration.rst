@@ -72,8 +72,8 @@ low until a copy completes. It is also low through the reset window, and it can
 be high in the first cycle after the window.
 
 A core may give its slice up to 15 fill credits. With 15 credits the fill port
-keeps one write a cycle if the core returns each credit within about 12 cycles
-of the write. Credits returned during the reset window are ignored. A core must
+keeps one write a cycle if the core returns each credit within 9 cycles of
+seeing the write. Credits returned during the reset window are ignored. A core must
 not reuse a barrier phase before its ``done``. The slice holds back such a
 descriptor itself, but the core then stalls until the phase completes.
 
@@ -107,7 +107,7 @@ Clocks and resets
      - scan shift
      - requirement
    * - ``clk``
-     - 1.0 GHz
+     - 1.1 GHz (909 ps)
      - 100 MHz
      - shared with the cores, the L2 agents and the pass-through bus's owner
    * - ``ref_clk``
@@ -270,7 +270,7 @@ Each port is timed with 400 ps (core ports), 550 ps (L2 ports and ``rst_n``) or
 the scan ports in scan shift. ``ref_rst_n`` has half a ``ref_clk`` period
 (10 ns). Budgets count from the mean clock arrival above. The block assumes a
 BUFx2_ASAP7_75t_R driver and a 4 fF load on each port, and buffers every port
-inside. The neighbour's logic must fit the rest of the 1 ns cycle.
+inside. The neighbour's logic must fit the rest of the 909 ps cycle.
 
 Hand-off views
 --------------

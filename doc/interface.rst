@@ -38,9 +38,12 @@ cleared at edge *k* + 3 (the slices' ready, fill valid and done outputs at edge
 *k* + 2, and the time base's synchronizer not at all, so that it gives no false
 tick when the reset ends), and it stays in reset through the edge three cycles
 after the last edge at which ``rst_n`` is sampled low. We call the cycles in
-which the internal reset is active the *reset window*. During the reset window
-every ready and credit output is low, every valid output is low, and no input
-transfer is accepted. A transfer accepted before the reset window and not yet
+which the internal reset is active the *reset window*. The reset window is
+edges *k* + 3 to *m* + 3, for ``rst_n`` sampled low at edges *k* to *m*. During
+the reset window every ready and credit output is low, every valid output is
+low, and no input transfer is accepted. The L2 request valid and return credit
+outputs are cleared at its first edge, so they can still be high at edge
+*k* + 3. The L2 agents, reset by the same ``rst_n``, ignore them. A transfer accepted before the reset window and not yet
 completed is discarded. The minimum length of ``rst_n`` is 4 cycles of ``clk``.
 The first transfer can be accepted in the first cycle after the reset window.
 
@@ -181,7 +184,8 @@ Completion
 A phase *p* of core *c* completes when the descriptor with ``last`` = 1 for *p*
 has been accepted and every byte of every accepted copy of *p* has been written.
 ``coreC_done_valid`` then pulses for one cycle with ``coreC_done_phase`` = *p*,
-no earlier than the cycle after the phase's last fill write. A phase with no
+three cycles after the phase's last fill write: for a last write seen at edge
+*w*, ``done`` is seen at edge *w* + 3. A phase with no
 bytes beyond its last descriptor completes after that descriptor's own writes.
 If two phases complete in the same cycle, their pulses come in consecutive
 cycles, the lower phase number first.
@@ -272,8 +276,10 @@ Fetch request
      - always driven low
 
 ``l2_P_req_valid`` stays high with the request unchanged until it is accepted.
-A tag is never outstanding twice. It is outstanding from its request until the
-last of its beats has been accepted on the return channel of the same port.
+A tag is never outstanding twice. It is outstanding from the edge at which its
+fetch enters the port, at least one edge before its request is first valid,
+until the last of its beats has been accepted on the return channel of the same
+port.
 
 Return beats
 ~~~~~~~~~~~~
@@ -305,7 +311,8 @@ tag has no outstanding fetch on that channel is discarded, and its credit is
 returned as usual.
 
 The block grants 6 return credits on each channel. After the reset window it
-returns all 6 on ``l2_P_ret_credit``, one a cycle, and then one for each beat
+returns all 6 on ``l2_P_ret_credit``, one a cycle from the cycle after edge
+*m* + 4, and then one for each beat
 that leaves its return register. A return beat is never held up by the slices or
 by a configuration packet, so every beat leaves the return register one cycle
 after the port register, and the credit for a beat accepted at edge *e* is
@@ -419,6 +426,9 @@ not issued in that cycle. With ``merge_enable[c]`` set:
   at zero and its expected set made from its partners;
 - with no hit and no free entry, the table is full. The lookup waits, and the
   oldest gathering entry is made ready to issue as if its timer had expired.
+  While the lookup waits, the oldest gathering entry is forced, so entries are
+  forced one after another in age order until an entry frees. If the oldest
+  gathering entry is ready already, nothing more is forced.
   The waiting lookup keeps the table's lookup slot until it is placed, so it
   cannot be overtaken by other slices' lookups.
 
@@ -440,13 +450,16 @@ that can. A younger entry may not issue to any slice in the mask of the oldest
 ready entry that cannot issue, so a broadcast tile is not overtaken by unicast
 tiles that take its slices one at a time. At issue each destination slice gets one of its free
 landing buffers, and the request goes to the L2 port with fewer beats
-outstanding, port 0 on a tie. The entry is freed when its last beat has passed
+outstanding (the beats of the fetches issued to the port, counted from issue,
+less those accepted on its return channel before the previous edge), port 0 on
+a tie. The entry is freed when its last beat has passed
 the crossbar, and its tag may be issued again from the next cycle.
 
 Timers. The time base makes one tick per ``ref_clk`` period. A gathering
 entry's timer counts ticks from allocation and has expired once it reaches
 ``timeout``. While ``ref_rst_n`` is seen asserted, or when no tick has come for
-64 cycles of ``clk``, every timer counts as expired. The timers count
+64 cycles of ``clk``, every timer counts as expired. ``rst_n`` restarts the
+count of 64 cycles. The timers count
 ``ref_clk`` periods, so a timeout lasts the same time at either speed grade and
 takes 10% more ``clk`` cycles at 1.1 GHz: the reset value of 32 is 640 ns, 640
 cycles at 1.0 GHz and 704 at 1.1 GHz. The 64 cycles without a tick span 64 ns,

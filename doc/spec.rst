@@ -400,7 +400,8 @@ clock, reset and scan pins.
    * - ``lookup_valid``
      - out
      - 1
-     - a lookup is offered to the top
+     - a lookup is offered to the top, held, with its fields unchanged, until
+       the lookup moves
    * - ``lookup_ready``
      - in
      - 1
@@ -426,7 +427,10 @@ clock, reset and scan pins.
    * - ``beat_valid``
      - in
      - 1
-     - a return beat for this slice. There is no back pressure.
+     - a return beat for this slice. There is no back pressure. The first beat
+       of a fetch comes at least 3 cycles after the lookup of its copy moved,
+       after the release of the buffer it lands in, and after the last beat of
+       the slice's previous fetch.
    * - ``beat_data``
      - in
      - 256
@@ -635,10 +639,12 @@ beats are then in the loop at one beat a cycle, so 6 credits keep the channel at
 full rate, and fewer would leave gaps.
 
 The fill credit counter of a slice holds up to 15, the most a core may have
-unreturned. A write leaves the slice's register at edge *t*, and a credit that
-the core returns *r* cycles later is counted and usable by about edge
-*t* + *r* + 3. A core that gives 15 credits keeps its fill port at one write a
-cycle if it returns a credit within about 12 cycles of the write.
+unreturned. The slice registers a returned credit and counts it, and the write
+that it allows then passes the rotator's three stages and the fill register. A
+credit that the core returns *r* cycles after it sees a write can be used by a
+write that reaches the core *r* + 6 cycles after that write, so with 15 credits
+the fill port keeps one write a cycle if the core returns each credit within 9
+cycles of seeing the write.
 
 Sustained rates
 ---------------
@@ -1168,8 +1174,8 @@ The slice's budgets follow from the top's.
   190 um to the table, within the 270 um planned for any stage. Sized for
   270 um, the top's part is about 80 ps from clock to output, 170 ps of buffered
   M4 and 30 ps of clock difference, 280 ps in all. The slice gets 600 ps
-  outside, which leaves the top about 300 ps of margin and the slice 370 ps
-  after uncertainty for a pin, a short wire and a register.
+  outside, which leaves the top about 300 ps of margin and the slice 279 ps at
+  909 ps after uncertainty for a pin, a short wire and a register.
 - The scan pins carry nothing in ``func`` either. They get 500 ps there, which
   covers the top's 100 ps, up to about 500 um of buffered wire from the west
   edge (about 315 ps) and the clock difference.
