@@ -9,9 +9,9 @@ CHECK_SLICE_NETLIST ?= $(SLICE_RESULTS)/6_final.v
 CHECK_SLICE_SPEF ?= $(SLICE_RESULTS)/6_final.spef
 CHECK_SLICE_DEF ?= $(SLICE_RESULTS)/6_final.def
 CHECK_SLICE_LEF ?= $(TOP_SLICE_LEF)
-CHECK_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
-CHECK_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
-CHECK_TOP_DEF ?= $(TOP_RESULTS)/6_final.def
+CHECK_TOP_NETLIST ?= $(TOP_FINAL)/6_final.v
+CHECK_TOP_SPEF ?= $(TOP_FINAL)/6_final.spef
+CHECK_TOP_DEF ?= $(TOP_FINAL)/6_final.def
 CHECK_MODELS := rtl/models/fakeram7_64x256.sv
 
 CHECK_ASAP7 := $(FLOW_HOME)/platforms/asap7

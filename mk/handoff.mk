@@ -5,8 +5,8 @@ HANDOFF_MODES := func shift
 
 # $(call HANDOFF_SDC_RUN,corner name,SS|TT|FF): the SDCs of every mode at one
 # corner, in a session of their own on the routed top
-HANDOFF_SDC_RUN = HANDOFF_CORNER=$(1) HANDOFF_ODB=$(TOP_RESULTS)/6_final.odb \
-	HANDOFF_SPEF=$(TOP_RESULTS)/6_final.spef HANDOFF_OUT=$(abspath $(HANDOFF)) \
+HANDOFF_SDC_RUN = HANDOFF_CORNER=$(1) HANDOFF_ODB=$(TOP_FINAL)/6_final.odb \
+	HANDOFF_SPEF=$(TOP_FINAL)/6_final.spef HANDOFF_OUT=$(abspath $(HANDOFF)) \
 	HANDOFF_MODES="$(foreach mode,$(HANDOFF_MODES),$(mode)=constraints/mcc_top/$(mode).sdc)" \
 	HANDOFF_LIBS="$(call TOP_CORNER_LIBS,$(2)) $(abspath $(TOP_SLICE_VIEWS))/mcc_slice_$(1).lib" \
 	$(call PNR_SCRIPT,scripts/handoff_sdc.tcl)

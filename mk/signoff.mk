@@ -11,7 +11,7 @@ SIGNOFF_RELEASE ?=
 # the strip and kept-pin comparison of the routed tops
 COMPARE_DEF = build/top/orfs/results/asap7/mcc_top/$(1)/6_final.def
 COMPARE_LEFS = $(TOP_SLICE_LEF) $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-COMPARE_ARGS = $(call COMPARE_DEF,a) $(call COMPARE_DEF,b) $(addprefix --lef ,$(COMPARE_LEFS))
+COMPARE_ARGS = $(call COMPARE_DEF,$(call TOP_LAYOUT_OF,a)) $(call COMPARE_DEF,$(call TOP_LAYOUT_OF,b)) $(addprefix --lef ,$(COMPARE_LEFS))
 
 .PHONY: signoff compare-steppings compare-steppings-bad
 signoff:

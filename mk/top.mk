@@ -99,7 +99,7 @@ top-picture:
 	test -f $(TOP_RESULTS)/3_place.odb.def || (echo "top-picture: no placed DEF, run make top-place"; exit 1)
 	mkdir -p $(TOP_BUILD)/picture
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_LEFS) $(abspath $(TOP_SLICE_LEF))" \
-	PICTURE_DEF=$(or $(wildcard $(TOP_RESULTS)/6_final.def),$(TOP_RESULTS)/3_place.odb.def) \
+	PICTURE_DEF=$(or $(wildcard $(TOP_FINAL)/6_final.def),$(TOP_RESULTS)/3_place.odb.def) \
 	PICTURE_PNG=$(TOP_BUILD)/picture/$(TOP_PICTURE) PICTURE_RESOLUTION=0.5 \
 	openroad -no_init -exit flow/common/picture.tcl > $(TOP_BUILD)/picture/picture-$(TOP_STEPPING).log 2>&1 \
 		|| (tail -20 $(TOP_BUILD)/picture/picture-$(TOP_STEPPING).log; exit 1)
@@ -136,6 +136,42 @@ top-gds:
 	$(TOP_PNR) finish
 	$(TOP_PNR) -j $(PNR_THREADS) all_defs
 
+# Hold ECO on the routed top of the steppings in TOP_ECO_STEPPINGS, then the
+# flow's final report and GDS merge in a folder of its own (stepping-eco); the
+# flow's layout is read and never written. Its settings are in config.mk.
+TOP_ECO_STEPPINGS := a
+TOP_ECO_HOLD_TARGET := 4
+TOP_ECO_SETUP_FLOOR := 10
+TOP_ECO_HOLD_CELLS := BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+# $(call TOP_LAYOUT_OF,stepping): the folder of the stepping's final layout
+TOP_LAYOUT_OF = $(1)$(if $(filter $(1),$(TOP_ECO_STEPPINGS)),-eco)
+TOP_FINAL = $(TOP_WORK)/results/asap7/mcc_top/$(call TOP_LAYOUT_OF,$(TOP_STEPPING))
+TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/mcc_top/$(TOP_STEPPING)-eco
+
+.PHONY: top-eco top-final
+top-eco:
+	test -f $(TOP_RESULTS)/6_final.odb || (echo "top-eco: no routed top of stepping $(TOP_STEPPING), run make top-gds"; exit 1)
+	rm -rf $(TOP_WORK)/results/asap7/mcc_top/$(TOP_STEPPING)-eco $(TOP_ECO_LOGS) \
+		$(TOP_WORK)/objects/asap7/mcc_top/$(TOP_STEPPING)-eco $(TOP_WORK)/reports/asap7/mcc_top/$(TOP_STEPPING)-eco
+	mkdir -p $(TOP_WORK)/results/asap7/mcc_top/$(TOP_STEPPING)-eco $(TOP_ECO_LOGS)
+	ECO_START=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_SDC=$(CURDIR)/$(TOP_SDC) \
+	ECO_OUT=$(TOP_WORK)/results/asap7/mcc_top/$(TOP_STEPPING)-eco PLATFORM_DIR=$(TOP_ASAP7) \
+	ECO_SLOW_LIBS="$(TOP_SS_LIBS) $(abspath $(TOP_SLICE_LIB_SLOW))" \
+	ECO_FAST_LIBS="$(call TOP_CORNER_LIBS,FF) $(abspath $(TOP_SLICE_LIB_FAST))" \
+	ECO_HOLD_TARGET=$(TOP_ECO_HOLD_TARGET) ECO_SETUP_FLOOR=$(TOP_ECO_SETUP_FLOOR) ECO_HOLD_CELLS="$(TOP_ECO_HOLD_CELLS)" \
+	$(call PNR_SCRIPT,flow/mcc_top/eco_hold.tcl) > $(TOP_ECO_LOGS)/6_0_eco.log 2>&1 \
+		|| (tail -20 $(TOP_ECO_LOGS)/6_0_eco.log; exit 1)
+	grep -h "endpoints below\|cells added" $(TOP_WORK)/results/asap7/mcc_top/$(TOP_STEPPING)-eco/eco_changes.txt
+	grep -h "Number of violations" $(TOP_ECO_LOGS)/6_0_eco.log | tail -1
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_WORK)/results/asap7/mcc_top/$(TOP_STEPPING)-eco/6_1_fill.sdc
+	$(TOP_PNR) FLOW_VARIANT=$(TOP_STEPPING)-eco do-6_report do-gds
+	$(TOP_PNR) FLOW_VARIANT=$(TOP_STEPPING)-eco -j $(PNR_THREADS) all_defs
+
+# the final layout of the stepping, with the hold ECO where one is made
+top-final:
+	test -f $(TOP_RESULTS)/6_final.odb || $(MAKE) --no-print-directory top-gds
+	$(if $(filter $(TOP_STEPPING),$(TOP_ECO_STEPPINGS)),$(MAKE) --no-print-directory top-eco)
+
 # sign-off of the routed top: timing alone while closing, then in full
 .PHONY: top-signoff-timing top-signoff
 top-signoff-timing:
@@ -161,12 +197,12 @@ TOP_CORNER_LIBS = $(foreach vt,$(TOP_VT),\
 
 .PHONY: handoff
 handoff:
-	test -f $(TOP_RESULTS)/6_final.gds || (echo "handoff: no routed top for stepping $(TOP_STEPPING), run make top-gds"; exit 1)
+	test -f $(TOP_FINAL)/6_final.gds || (echo "handoff: no routed top for stepping $(TOP_STEPPING), run make top-final"; exit 1)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/slice
 	for corner in $(TOP_CORNERS); do \
 		name=$${corner%%:*}; \
-		VIEW_CORNER=$$name VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
+		VIEW_CORNER=$$name VIEW_ODB=$(TOP_FINAL)/6_final.odb VIEW_SPEF=$(TOP_FINAL)/6_final.spef \
 		VIEW_SDC=$(TOP_SDC) VIEW_OUT=$(abspath $(HANDOFF)) \
 		VIEW_LIBS="$(call TOP_CORNER_LIBS,$${corner##*:}) $(abspath $(TOP_SLICE_VIEWS))/mcc_slice_$$name.lib" \
 		$(call PNR_SCRIPT,flow/mcc_top/views.tcl) > $(HANDOFF)/$$name.log 2>&1 \
@@ -177,13 +213,13 @@ handoff:
 		grep -h "^handoff sdc" $(HANDOFF)/sdc_$$name.log; \
 	done
 	rm -f $(HANDOFF)/views_*.sdc
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/mcc_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/mcc_top.spef
+	cp $(TOP_FINAL)/6_final.v $(HANDOFF)/mcc_top.v
+	cp $(TOP_FINAL)/6_final.spef $(HANDOFF)/mcc_top.spef
 	# the kit's extraction rules have one RC corner: each corner's SPEF is that
 	# one extraction, under the corner's name
 	for name in slow typical fast; do ln -f $(HANDOFF)/mcc_top.spef $(HANDOFF)/mcc_top_$$name.spef; done
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/mcc_top.gds
-	python3 scripts/pin_order.py $(TOP_RESULTS)/6_final.def $(HANDOFF)/mcc_top_pins.csv
+	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/mcc_top.gds
+	python3 scripts/pin_order.py $(TOP_FINAL)/6_final.def $(HANDOFF)/mcc_top_pins.csv
 	cp $(TOP_SLICE_VIEWS)/mcc_slice.lef $(TOP_SLICE_VIEWS)/mcc_slice_*.lib $(TOP_SLICE_VIEWS)/mcc_slice_*.port_clock \
 		$(TOP_SLICE_VIEWS)/mcc_slice.v $(TOP_SLICE_VIEWS)/mcc_slice.spef $(TOP_SLICE_VIEWS)/mcc_slice.gds $(HANDOFF)/slice/
 	for name in slow typical fast; do ln -f $(HANDOFF)/slice/mcc_slice.spef $(HANDOFF)/slice/mcc_slice_$$name.spef; done

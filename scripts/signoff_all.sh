@@ -81,7 +81,7 @@ fi
 declare -A built
 for stepping in $steppings; do
     if [ $slice_ok -eq 0 ]; then
-        if step "top-$stepping-build" $make_cmd --no-print-directory TOP_STEPPING=$stepping top-place top-gds; then
+        if step "top-$stepping-build" $make_cmd --no-print-directory TOP_STEPPING=$stepping top-place top-gds top-final; then
             built[$stepping]=1
         fi
     else

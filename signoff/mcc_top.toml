@@ -5,11 +5,13 @@ design = "designs/mcc_top.json"
 [vars]
 stepping = "a"
 slice_views = "build/slice/abstract"
+# the final layout: the flow's, with the hold ECO (make top-eco)
+layout = "a-eco"
 
 [files]
 synth = "build/top/synth/mcc_top.v"
-def = "build/top/orfs/results/asap7/mcc_top/$stepping/6_final.def"
-gds = "build/top/orfs/results/asap7/mcc_top/$stepping/6_final.gds"
+def = "build/top/orfs/results/asap7/mcc_top/$layout/6_final.def"
+gds = "build/top/orfs/results/asap7/mcc_top/$layout/6_final.gds"
 
 # Release 1.3, the 1.1 GHz speed grade, committed before the layout runs of
 # its plan (run record speed-01): the functional clock at 909 ps; block power
