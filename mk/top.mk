@@ -138,7 +138,7 @@ top-gds:
 
 # Hold ECO on the routed top of the steppings in TOP_ECO_STEPPINGS, then the
 # flow's final report and GDS merge in a folder of its own (stepping-eco); the
-# flow's layout is read and never written. Its settings are in config.mk.
+# flow's layout is read and never written.
 TOP_ECO_STEPPINGS := a
 TOP_ECO_HOLD_TARGET := 4
 TOP_ECO_SETUP_FLOOR := 10

@@ -17,6 +17,7 @@ KINDS = [
     ("fill", r"^FILLER_"),
     ("taps and end caps", r"^(TAP_TAPCELL_ROW_|PHY_EDGE_ROW_)"),
     ("hold buffers", r"^hold\d+$"),
+    ("hold ECO cells", r"^eco_hold_\d+$"),
     ("setup repair buffers", r"^rebuffer\d+$"),
     ("setup repair remapped gates", r"^remap\d+$"),
     ("slew, load and wire-length buffers", r"^(load_slew|max_length|max_cap|wire)\d+$"),
