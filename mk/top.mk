@@ -136,10 +136,13 @@ top-gds:
 	$(TOP_PNR) finish
 	$(TOP_PNR) -j $(PNR_THREADS) all_defs
 
-# Hold ECO on the routed top of the steppings in TOP_ECO_STEPPINGS, then the
+# Timing ECO on the routed top of the steppings in TOP_ECO_STEPPINGS, then the
 # flow's final report and GDS merge in a folder of its own (stepping-eco); the
-# flow's layout is read and never written.
-TOP_ECO_STEPPINGS := a
+# flow's layout is read and never written. The setup target covers the 5.5 ps
+# by which flat timing across the slices read stepping B's L2 ready paths
+# worse than the top's own timing (run record mcc_top-07).
+TOP_ECO_STEPPINGS := a b
+TOP_ECO_SETUP_TARGET := 10
 TOP_ECO_HOLD_TARGET := 4
 TOP_ECO_SETUP_FLOOR := 10
 TOP_ECO_HOLD_CELLS := BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
@@ -158,10 +161,10 @@ top-eco:
 	ECO_OUT=$(TOP_WORK)/results/asap7/mcc_top/$(TOP_STEPPING)-eco PLATFORM_DIR=$(TOP_ASAP7) \
 	ECO_SLOW_LIBS="$(TOP_SS_LIBS) $(abspath $(TOP_SLICE_LIB_SLOW))" \
 	ECO_FAST_LIBS="$(call TOP_CORNER_LIBS,FF) $(abspath $(TOP_SLICE_LIB_FAST))" \
-	ECO_HOLD_TARGET=$(TOP_ECO_HOLD_TARGET) ECO_SETUP_FLOOR=$(TOP_ECO_SETUP_FLOOR) ECO_HOLD_CELLS="$(TOP_ECO_HOLD_CELLS)" \
-	$(call PNR_SCRIPT,flow/mcc_top/eco_hold.tcl) > $(TOP_ECO_LOGS)/6_0_eco.log 2>&1 \
+	ECO_SETUP_TARGET=$(TOP_ECO_SETUP_TARGET) ECO_HOLD_TARGET=$(TOP_ECO_HOLD_TARGET) ECO_SETUP_FLOOR=$(TOP_ECO_SETUP_FLOOR) ECO_HOLD_CELLS="$(TOP_ECO_HOLD_CELLS)" \
+	$(call PNR_SCRIPT,flow/mcc_top/eco_timing.tcl) > $(TOP_ECO_LOGS)/6_0_eco.log 2>&1 \
 		|| (tail -20 $(TOP_ECO_LOGS)/6_0_eco.log; exit 1)
-	grep -h "endpoints below\|cells added" $(TOP_WORK)/results/asap7/mcc_top/$(TOP_STEPPING)-eco/eco_changes.txt
+	grep -h "endpoints below\|cells added\|cells swapped" $(TOP_WORK)/results/asap7/mcc_top/$(TOP_STEPPING)-eco/eco_changes.txt
 	grep -h "Number of violations" $(TOP_ECO_LOGS)/6_0_eco.log | tail -1
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_WORK)/results/asap7/mcc_top/$(TOP_STEPPING)-eco/6_1_fill.sdc
 	$(TOP_PNR) FLOW_VARIANT=$(TOP_STEPPING)-eco do-6_report do-gds

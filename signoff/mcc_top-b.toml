@@ -6,11 +6,13 @@ design = "designs/mcc_top.json"
 [vars]
 stepping = "b"
 slice_views = "build/slice/abstract"
+# the final layout: the flow's, with the timing ECO (make top-eco)
+layout = "b-eco"
 
 [files]
 synth = "build/top/synth/mcc_top.v"
-def = "build/top/orfs/results/asap7/mcc_top/$stepping/6_final.def"
-gds = "build/top/orfs/results/asap7/mcc_top/$stepping/6_final.gds"
+def = "build/top/orfs/results/asap7/mcc_top/$layout/6_final.def"
+gds = "build/top/orfs/results/asap7/mcc_top/$layout/6_final.gds"
 
 # Stepping B's outline, 436.428 x 219.24 um, as a goal of its own, tighter
 # than the specification's stepping A outline

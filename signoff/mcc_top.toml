@@ -5,7 +5,7 @@ design = "designs/mcc_top.json"
 [vars]
 stepping = "a"
 slice_views = "build/slice/abstract"
-# the final layout: the flow's, with the hold ECO (make top-eco)
+# the final layout: the flow's, with the timing ECO (make top-eco)
 layout = "a-eco"
 
 [files]

@@ -1,17 +1,20 @@
-# Hold ECO on the routed top: a buffer or delay cell in front of each register
-# input that misses the hold target at the fast corner
+# Timing ECO on the routed top: SLVT on the worst paths into register inputs
+# that miss the setup target, then a buffer or delay cell in front of each
+# register input that misses the hold target at the fast corner
 #
 # Timing reads the flow's final extraction with the project's SDC, as sign-off
-# does. Each endpoint takes the first cell of ECO_HOLD_CELLS that lifts its hold
-# slack to ECO_HOLD_TARGET while its setup slack at the slow corner stays at or
-# above ECO_SETUP_FLOOR. Only the new cells move in legalisation, and only the
-# nets whose pins changed are routed again. A new cell also lightens the net
-# that it leaves, which brings other endpoints on that net forward, so passes
-# follow, each on a fresh extraction, until no endpoint is below the target.
+# does. For hold, each endpoint takes the first cell of ECO_HOLD_CELLS that
+# lifts its hold slack to ECO_HOLD_TARGET while its setup slack at the slow
+# corner stays at or above ECO_SETUP_FLOOR. Only the new cells move in
+# legalisation, and only the nets whose pins changed are routed again. A new
+# cell also lightens the net that it leaves, which brings other endpoints on
+# that net forward, so passes follow, each on a fresh extraction, until no
+# endpoint is below the target.
 
 set out_dir $::env(ECO_OUT)
 set hold_target $::env(ECO_HOLD_TARGET)
 set setup_floor $::env(ECO_SETUP_FLOOR)
+set setup_target $::env(ECO_SETUP_TARGET)
 set report [open $out_dir/eco_changes.txt w]
 
 proc note {text} {
@@ -29,12 +32,13 @@ proc ps {value} {
   return [format %.2f $value]
 }
 
-# Input pins along the worst hold path into an endpoint, the endpoint first.
-# The walk goes back through the input with the least hold slack of each
-# driving cell, and stops at a register, a port or a cell with no inputs.
-proc hold_path {iterm} {
+# Input pins along the worst path into an endpoint, the endpoint first, for
+# hold (slack_min) or setup (slack_max). The walk goes back through the input
+# with the least slack of each driving cell, and stops at a register, a block,
+# a port or a cell with no inputs.
+proc worst_path {iterm slack_property} {
   set found [list $iterm]
-  for {set depth 0} {$depth < 12} {incr depth} {
+  for {set depth 0} {$depth < 40} {incr depth} {
     set driver ""
     foreach other [[$iterm getNet] getITerms] {
       if {[$other isOutputSignal]} {
@@ -54,7 +58,7 @@ proc hold_path {iterm} {
       if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
         continue
       }
-      set slack [get_property [get_pins [$input getName]] slack_min]
+      set slack [get_property [get_pins [$input getName]] $slack_property]
       if {$slack ne "" && $slack < $worst_slack} {
         set worst $input
         set worst_slack $slack
@@ -67,6 +71,10 @@ proc hold_path {iterm} {
     set iterm $worst
   }
   return $found
+}
+
+proc hold_path {iterm} {
+  return [worst_path $iterm slack_min]
 }
 
 # Design, corners and parasitics
@@ -90,9 +98,9 @@ read_spef -corner fast $::env(ECO_SPEF)
 set_routing_layers -signal M2-M7
 source [file join [file dirname [info script]] grt_pre.tcl]
 
-proc ends_below {limit} {
+proc ends_below {limit {delay min} {corner fast}} {
   set found {}
-  foreach path_end [sta::find_timing_paths -path_delay min -corner fast -group_path_count 1000000 \
+  foreach path_end [sta::find_timing_paths -path_delay $delay -corner $corner -group_path_count 1000000 \
                       -slack_max $limit] {
     lappend found [get_full_name [$path_end pin]]
   }
@@ -100,6 +108,52 @@ proc ends_below {limit} {
 }
 
 note "hold target [ps $hold_target] ps at the fast corner, setup floor [ps $setup_floor] ps at the slow corner"
+
+# Setup first: on each register input under ECO_SETUP_TARGET at the slow
+# corner, LVT and RVT cells of its worst path become SLVT, the nearest to the
+# register first, while hold through each swapped cell stays at the hold
+# target. The flavours share their footprints and pins, so no wire changes.
+note "setup target [ps $setup_target] ps at the slow corner"
+set swapped 0
+set setup_ends [ends_below $setup_target max slow]
+note "endpoints below the setup target: [llength $setup_ends]"
+foreach name $setup_ends {
+  set end_pin [get_pins $name]
+  set end_iterm [$block findITerm $name]
+  if {$end_iterm eq "NULL" || $end_iterm eq ""} {
+    fail "$name is not a register input"
+  }
+  set setup_before [get_property $end_pin slack_max]
+  foreach iterm [lrange [worst_path $end_iterm slack_max] 1 end] {
+    if {[get_property $end_pin slack_max] >= $setup_target} {
+      break
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} {
+      continue
+    }
+    set twin [get_lib_cells -quiet */${stem}SL]
+    if {$twin eq ""} {
+      continue
+    }
+    set output ""
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal]} {
+        set output [get_pins [$other getName]]
+      }
+    }
+    replace_cell [get_cells [$inst getName]] $twin
+    if {[get_property $output slack_min] < $hold_target} {
+      replace_cell [get_cells [$inst getName]] [get_lib_cells */$master]
+      continue
+    }
+    note "$name: [$inst getName] $master -> ${stem}SL"
+    incr swapped
+  }
+  note "$name: setup [ps $setup_before] -> [ps [get_property $end_pin slack_max]] ps"
+}
+note "cells swapped to SLVT: $swapped"
 
 # Fillers out, so the new cells find room; their masters go back in at the end
 set fill_masters {}
