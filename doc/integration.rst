@@ -12,12 +12,15 @@ The port-level contract is the *Monocacy-MCC interface*, and the budgets and
 floorplan are in the *Monocacy-MCC specification*. This note collects what the
 chip around the block must provide, and what it receives.
 
-The block is delivered as release 1.3, its 1.1 GHz speed grade: release
-1.2's function, pins and outlines, with both levels of both steppings rebuilt
-for a ``clk`` period of 909 ps. Release 1.2 was the power and area recovery of
-release 1.1, and release 1.1 was release 1.0 with one late change made in
-metal (ECO 1: ``timeout`` resets to 32). The sections "Release 1.1",
-"Release 1.2" and "Release 1.3" below list what changes for an integrator.
+The block is delivered as release 1.4: release 1.3, the 1.1 GHz speed
+grade, with one rule of the pending table mended, so that a partner whose
+lookup comes in the cycle after its entry was written merges. Both tops are
+rebuilt; the slice, the pins and the outlines are release 1.3's. Release 1.3
+rebuilt release 1.2's function for a ``clk`` period of 909 ps, release 1.2
+was the power and area recovery of release 1.1, and release 1.1 was release
+1.0 with one late change made in metal (ECO 1: ``timeout`` resets to 32). The
+sections "Release 1.1" to "Release 1.4" below list what changes for an
+integrator.
 Release 1.3 was signed off by ``make signoff SIGNOFF_RELEASE=1`` on a clean
 checkout of commit 557c17c (the release run of 1.3), which built the slice and
 both tops, signed each off with the release bars, and built and checked the
@@ -530,5 +533,47 @@ layouts. For an integrator, against release 1.2:
   request data outputs come from SLVT registers, whose clock-to-output at FF
   is shorter: an integrator who times the block by the hand-off SDC sees
   those hold figures at them.
+- **Scan.** The chains keep their ports, count and clocks; their order
+  follows the new placement, so patterns must be generated again.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with one change to the pending table
+(*Monocacy-MCC specification*, "RTL change after release 1.3"): an entry that
+a lookup allocated or merged into at edge *e* does not issue at edge *e* + 1,
+so two cores that ask for one tile and phase in consecutive cycles get one
+fetch, also when the first entry is complete at once. The slice is release
+1.3's, unchanged, and both tops are rebuilt at 909 ps with a timing ECO on the
+routed database (run record mcc_top-07). The figures below are those of the
+recording runs and the project's checks on these layouts. For an integrator,
+against release 1.3:
+
+- **Function.** A lookup that allocates or merges into an entry that accepts
+  merges holds that entry back for one cycle, so a fetch whose entry was
+  complete at once is issued one cycle later than in release 1.3. An entry of
+  a core with merging disabled still issues at once. The workload's
+  throughput is unchanged (2000 L2 beats, 1000 lookups and 1000 slice beats
+  a kilocycle).
+- **Pins, outlines and views.** As in release 1.3, the pin orders and the
+  slice's LEF equal release 1.1's byte for byte, and each top's LEF equals
+  release 1.1's but for the SLVT implant obstruction (``make views-1.1``).
+  The slice's views are release 1.3's.
+- **Clock insertion.** The mean clock arrival over the top's registers
+  (hand-off SDCs), release 1.4 (1.3): stepping A 545.1 ps (519.3) at SS,
+  409.1 (389.0) at TT, 332.2 (315.0) at FF; stepping B 497.4 (517.6), 373.9
+  (387.8), 303.8 (313.9). The slices' port registers keep their place behind
+  the clock pin (189.1 ps at SS).
+- **Timing views.** The hand-off check with each top's self-contained SDC
+  gives setup +10.5 ps and hold -2.2 ps in stepping A (at
+  ``core3_fill_row[1]``, FF) and setup +10.8 ps and hold +2.5 ps in stepping B
+  (at ``l2_1_req_data[26]``, FF) in the functional mode; sign-off's timing of
+  the same layouts gives setup +17.5 and hold +3.8 ps (A) and +10.9 and
+  +6.4 ps (B).
+- **Power.** The block draws 107.17 mW (stepping A) and 106.63 mW (B) at TT
+  on sign-off's workload at 1.1 GHz (106.75 and 106.37 mW in release 1.3);
+  each slice 10.40 mW. Static IR drop at the top is 1.50% (A) and 1.51% (B).
+- **SLVT cells.** 1.9% of the top's cells in stepping A and 1.6% in B (1.8%
+  and 3.4% in release 1.3).
 - **Scan.** The chains keep their ports, count and clocks; their order
   follows the new placement, so patterns must be generated again.

@@ -285,6 +285,13 @@ Releases
      - 0xFF
      - both levels of both steppings rebuilt by the flow at 909 ps, with
        release 1.2's outlines and pins
+   * - 1.4 (merge rule mended)
+     - commit acde698: release 1.3 with the change listed under "RTL change
+       after release 1.3" (RTL of commit 8bf4dcb)
+     - 32
+     - 0xFF
+     - release 1.3's slice; both tops rebuilt by the flow at 909 ps with a
+       timing ECO on the routed database, with release 1.3's outlines and pins
 
 Release 1.1 changed one thing: ``timeout`` resets to 32 ``ref_clk`` periods
 (*Monocacy-MCC interface*, "Configuration packets"). It was made as an ECO on
@@ -331,17 +338,16 @@ rtl-equiv-bad`` shows a wrong version of the change failing that proof.
 RTL change after release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-One functional change follows release 1.3. An entry that a lookup allocates or
-merges into at edge *e* is not ready at edge *e* + 1, so that a partner whose
-lookup comes in the next cycle merges even when the entry is complete at once
-(*Monocacy-MCC interface*, "Pending table" and "Where requests meet"). Before
-it, such an entry issued at edge *e* + 1 and the partner made a second fetch of
-the same tile. ``mcc_pending`` now registers readiness as 0 for an entry that a
+Release 1.4 changes one rule of ``mcc_pending``: an entry that a lookup
+allocates or merges into at edge *e* is not ready at edge *e* + 1, so that a
+partner whose lookup comes in the next cycle merges even when the entry is
+complete at once (*Monocacy-MCC interface*, "Pending table" and "Where
+requests meet"). The table registers readiness as 0 for an entry that a
 merging lookup allocates or that a lookup merges into, and forms it again from
 the stored state in the next cycle. An entry that accepts no merges is still
 ready at once. The testbench's ``merge`` run holds both cases (two cores in one
 cycle naming no partners, and a partner that completes the expected set with a
-third core in the same cycle), which failed with 16 errors before the change.
+third core in the same cycle).
 
 Partition boundary
 ------------------

@@ -325,6 +325,21 @@ causes and fixes.
      - 0 (36 of 70, 216 of 1,078, 194 of 968 windows)
      - 8,111 / 47,716 / 48,556 placed cells; block 106.75 / 106.37 mW at
        1.1 GHz
+   * - mcc_top-07 (merge rule)
+     - acde698
+     - mcc_top, mcc_top-b (release 1.3's slice)
+     - both tops rebuilt with the mended merge rule (RTL of 8bf4dcb) by
+       release 1.3's flow, then a timing ECO on the routed database (A: 1
+       SLVT swap and 48 hold cells; B: 40 SLVT swaps); recording runs of both
+       tops SIGNOFF PASS (29 checks each) after a full run of the slice
+       (mcc_top-07-merge-rule.rst, signoff-record-acde698.txt)
+     - A +17.5, B +10.9 (SS); flat A +10.5, B +5.8
+     - 0
+     - A +3.8, B +6.4 (FF)
+     - 0 (router)
+     - 0 (36 of 70, 216 of 1,078, 194 of 968 windows)
+     - 8,111 / 46,857 / 46,570 placed cells; SLVT 0 / 1.9 / 1.6%; block
+       107.17 / 106.63 mW at 1.1 GHz
 
 Release checksums: ``release-1.0.md5`` holds the final DEFs of release 1.0's
 release run (commit fa3e2d8), and ``release-1.1.md5`` those of release 1.1's
