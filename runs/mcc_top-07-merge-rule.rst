@@ -202,6 +202,12 @@ Cells
 SLVT cells (``make checks``, ``check_slvt``): 1.9% of the top's cells in A
 (1.8% in release 1.3) and 1.6% in B (3.4%).
 
+Largest clock skew at a slice boundary (``make checks``, ``clock_report``,
+SS): 27.1 ps in A (``u_slice_7``, from the reset pipe to the slice's
+descriptor queue) and 28.5 ps in B (``u_slice_6``, from the slice's rotator
+to the pending table's buffer release), against 10.5 and 19.6 ps in release
+1.3 and the limit of 30 ps.
+
 Pictures: ``mcc_top-07-mcc_top.png`` and ``mcc_top-07-mcc_top-b.png``
 (``make top-picture``, the final layouts).
 

@@ -124,7 +124,7 @@ boundary skew read the slices' routed netlists.
 | block power at TT, sign-off's workload at the SDC's clock | A at most 108.6 mW, B at most 108.4 mW | 106.75 / 106.37 mW | 107.17 mW (the top's own 24.0, eight slices at 10.40); *estimate* | 106.63 mW (the top's own 23.5); *estimate* | sign-off's power check |
 | placed cells of the block (top + 8 x slice) | A at most 117,311, B at most 116,934 | 112,604 / 113,444 | 111,745 (46,857 + 8 x 8,111) | 111,458 (46,570 + 8 x 8,111) | DEF (`scripts/cell_breakdown.py`); the slice's from its goals check |
 | SLVT share | at most 25% at each level | slice 0%, top 1.8% / 3.4% | slice 0%, top 1.9% | top 1.6% | checks (check_slvt) |
-| clock skew at slice boundaries | within 30 ps | 10.5 / 19.6 ps (SS) | 27.1 ps (SS, `u_slice_7`) | 28.5 ps (SS) | checks (clock_report) |
+| clock skew at slice boundaries | within 30 ps | 10.5 / 19.6 ps (SS) | 27.1 ps (SS, `u_slice_7`) | 28.5 ps (SS, `u_slice_6`) | checks (clock_report) |
 | port registers' clock arrival | within 5% of the period (45.5 ps) of the mean | clocks check passes | clocks check passes | clocks check passes | sign-off's clocks check |
 | port budgets, uncertainties, derates, corners | the specification's, in ps | sdc check passes | unchanged; sdc check passes | the same files; sdc check passes | sdc check |
 | function | release 1.3's, with the merge rule of the *Monocacy-MCC interface* | RTL of 2e4870b | RTL of 8bf4dcb; sign-off's bench (12 runs, the merge run with both cases), equiv and rtl checks pass; `make top-equiv` EQUIVALENT | `make top-equiv` EQUIVALENT | sign-off's bench, equiv and rtl checks; top-equiv; CI |
@@ -264,7 +264,7 @@ which tool runs each step.
 - The locked limits plan the slice at 42,000 cells and the top at 32,000, where the requirements say 21,000 and 16,000; the lock is only an upper bound for the size check, so nothing fails.
 - Sign-off's DRC draws a fifth of the windows at each level (above).
 - The SRAM macro has a typical-only timing and power view: every figure that rests on it is marked as an estimate.
-- Release 1.4's margins at the top are thin: hold +3.8 ps (A) at sign-off, setup +5.8 ps (B) in flat timing, and boundary clock skew 27.1 ps (A) and 28.5 ps (B) against the limit of 30 ps, at the registers that the reset pipe and the lookup collection share with the outer slices. The hand-off check, which reads each top's self-contained SDC with the late mean arrival for input maxima and output minima, gives hold -2.2 ps in stepping A at FF (`u_slice_3` to `core3_fill_row[1]`); sign-off's timing of the same output has positive hold. An integrator who times the block by the hand-off SDC sees that figure. In stepping B the check gives +2.5 ps.
+- Release 1.4's margins at the top are thin: hold +3.8 ps (A) at sign-off, setup +5.8 ps (B) in flat timing, and boundary clock skew at SS 27.1 ps (A, `u_slice_7`, from the reset pipe to the slice's descriptor queue) and 28.5 ps (B, `u_slice_6`, from the slice's rotator to the pending table's buffer release) against the limit of 30 ps. The hand-off check, which reads each top's self-contained SDC with the late mean arrival for input maxima and output minima, gives hold -2.2 ps in stepping A at FF (`u_slice_3` to `core3_fill_row[1]`); sign-off's timing of the same output has positive hold. An integrator who times the block by the hand-off SDC sees that figure. In stepping B the check gives +2.5 ps.
 - Release 1.4's release run (`make signoff SIGNOFF_RELEASE=1` from a clean checkout of acde698 or a later records-only commit) has not run; the tops were signed off by recording runs without the release bars.
 - The top LEF abstracts of releases 1.3 and 1.4 carry the SLVT implant obstruction (SLVTN, SLVTP over the outline), four lines that release 1.1's and 1.2's do not have; the rest of each LEF, the pin orders and the slice's LEF are byte-identical (`make views-1.1`).
 - Not reduced, and not planned in releases 1.3 and 1.4: the top's setup repair buffers on the spine (in release 1.3, 6,307 of stepping A's 13,065 were the crossbar's repeaters, placed by the repair and not at a planned pitch, and their count moves between placements; at 909 ps these stages keep more than +85 ps, so they were not the period's lever, run records speed-01 and speed-02), and the double hold padding of the core descriptor inputs (in the top's port buffer and in the slice's, each level's budget counting from its own mean arrival). Release 1.2's slice clock tree (164 buffers, traced in run record mcc_slice-05) is not in release 1.3, whose slice synthesized at 909 ps has 112.
