@@ -340,6 +340,22 @@ causes and fixes.
      - 0 (36 of 70, 216 of 1,078, 194 of 968 windows)
      - 8,111 / 46,857 / 46,570 placed cells; SLVT 0 / 1.9 / 1.6%; block
        107.17 / 106.63 mW at 1.1 GHz
+   * - release-1.4 (clean checkout, release bars)
+     - c52eabb
+     - all: mcc_slice, mcc_top, mcc_top-b
+     - make signoff SIGNOFF_RELEASE=1 from a clean checkout (1 h 26 min 36 s):
+       the layouts of mcc_top-07 rebuilt byte for byte, SIGNOFF PASS at
+       every level (29, 30, 30 checks) with release 1.3's goals and release
+       1.4's records, own checks 7 of 7 on each stepping, hand-off of both
+       built and checked, views-1.1 and the pin-move table pass
+       (signoff-release-c52eabb.txt)
+     - slice +38.8, A +17.5, B +10.9 (SS); flat A +10.5, B +5.8
+     - 0
+     - slice +4.8, A +3.8, B +6.4 (FF)
+     - layouts of mcc_top-07
+     - 0 (36 of 70, 216 of 1,078, 194 of 968 windows)
+     - 8,111 / 46,857 / 46,570 placed cells; block 107.17 / 106.63 mW at
+       1.1 GHz
 
 Release checksums: ``release-1.0.md5`` holds the final DEFs of release 1.0's
 release run (commit fa3e2d8), and ``release-1.1.md5`` those of release 1.1's
@@ -349,7 +365,10 @@ release 1.2's release run (commit d0311cb, ``signoff-release-d0311cb.txt``,
 "final DEFs, md5": the slice and both tops), for rebuilding it with ``make``
 from a clean checkout of that commit. ``release-1.3.md5`` holds those of
 release 1.3's release run (commit 557c17c, ``signoff-release-557c17c.txt``),
-which equal the layouts of commit 4bde088 (run record speed-02).
+which equal the layouts of commit 4bde088 (run record speed-02), and
+``release-1.4.md5`` those of release 1.4's release run (commit c52eabb,
+``signoff-release-c52eabb.txt``), which equal the layouts of run record
+mcc_top-07.
 ``release-1.1-views.md5`` holds the
 checksums of release 1.1's hand-off LEFs (both tops and the slice) and pin
 orders from the same run, under the paths where ``make handoff`` writes a

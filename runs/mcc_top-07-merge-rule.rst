@@ -251,8 +251,17 @@ placed cells at most 50,100 and 49,700, the workload's 2000, 1000 and 1000
 a kilocycle, 909 ps). The mutant check's survivor is the known one in
 ``rtl/mcc_rotator.sv`` line 93.
 
-Not checked here
-----------------
+Release run
+-----------
 
-- The release run of these layouts (``make signoff SIGNOFF_RELEASE=1`` from
-  a clean checkout) has not run.
+``make signoff SIGNOFF_RELEASE=1 SIGNOFF_JOBS=7`` from a clean checkout of
+commit c52eabb (build inputs of acde698, the records above), with an empty
+HOME, ended ``make signoff: SIGNED OFF`` in 1 h 26 min 36 s
+(``signoff-release-c52eabb.txt``): every level ``SIGNOFF PASS`` with the
+release bars (29, 30 and 30 checks, nothing not run), the record check
+matching the rows of the recording runs, and final DEFs equal to those of
+this record (``release-1.4.md5``). A first release run, from a checkout in a
+folder where sign-off found no specification lock, ended ``SIGNED OFF`` with
+the same DEFs but its lock check not applicable at every level; it is not
+counted, and the run was repeated from a checkout where the lock check ran
+and passed.

@@ -21,21 +21,20 @@ slice.
 **Status.** Release 1.4 is release 1.3 with the pending table's merge rule
 mended: an entry that a lookup allocated or merged into at edge *e* does not
 issue at edge *e* + 1, so a partner whose lookup comes in the next cycle
-merges (*Monocacy-MCC interface*, "Pending table"). It is signed off level
-by level: on the layouts that commit acde698 builds (its build inputs; RTL
-of commit 8bf4dcb), sign-off's recording runs (`signoff run ... --record`,
-every check, without the release bars) ended `SIGNOFF PASS` for `mcc_top`
-and `mcc_top-b` with release 1.3's goals (29 checks each), and the slice, which
-is release 1.3's and rebuilt byte for byte, ended `SIGNOFF PASS` (29 checks)
-in a full run on the same machine. The record of release 1.4 is the commit
-that adds `runs/signoff-record-acde698.txt` and the tops' rows in
-`runs/signoff.csv`. The project's own checks passed 7 of 7 on both
-steppings, each routed top was proved equal to its RTL, and the hand-off
-check, the stepping comparison, the pin-move table and `make views-1.1`
-passed. Release 1.4's release run (`make signoff SIGNOFF_RELEASE=1` from a
-clean checkout, about two hours) has not run yet, so release 1.3 stays the
-release signed off by a release run; its paragraph below tells how to
-rebuild it.
+merges (*Monocacy-MCC interface*, "Pending table"). It was signed off by
+`make signoff SIGNOFF_RELEASE=1` from a clean checkout of commit c52eabb, in
+1 hour 26 minutes 36 seconds (`runs/signoff-release-c52eabb.txt`): `mcc_slice`,
+`mcc_top` and `mcc_top-b` ended `SIGNOFF PASS` with the release bars (29, 30 and 30 checks, nothing
+not run) and release 1.3's goals, the project's
+own checks passed 7 of 7 on both steppings, each routed top was proved equal
+to its RTL, and the hand-off check, the stepping comparison, the pin-move
+table and `make views-1.1` passed. Commit acde698 holds its build inputs
+(RTL of commit 8bf4dcb), and commit c52eabb its record: the recording runs
+of the same layouts (`runs/signoff-record-acde698.txt`) and the tops' rows
+in `runs/signoff.csv`, which the release run's record check matched. At
+c52eabb, `make signoff` (or `make slice-gds slice-views`, then `make
+top-gds top-final TOP_STEPPING=a` and `b`) rebuilds DEFs equal to
+`runs/release-1.4.md5`.
 
 **Release 1.4** rebuilds both tops of release 1.3 with the mended rule; the
 slice, pins and outlines are release 1.3's. Each top is the flow's layout
@@ -104,10 +103,11 @@ testbench is locked at release 1.1's and their `tb/` is release 1.0's (release
 
 ## Targets and results
 
-The release 1.4 columns are the recording runs of commit acde698's layouts
-(`runs/signoff-record-acde698.txt`) and the project's checks on the same
-layouts (run record mcc_top-07); the slice's figures are release 1.3's, whose
-slice it is, from a full sign-off run of the slice rebuilt byte for byte.
+The release 1.4 columns are release 1.4's release run
+(`runs/signoff-release-c52eabb.txt`), whose figures equal those of the
+recording runs of the same layouts (`runs/signoff-record-acde698.txt`), and
+the project's checks on the same layouts (run record mcc_top-07); the
+slice is release 1.3's, rebuilt byte for byte.
 The release 1.3 column is release 1.3's release run
 (`runs/signoff-release-557c17c.txt`); the README of commit fe58517 has
 release 1.3's own table, with release 1.2 beside it. Figures marked
@@ -134,9 +134,9 @@ boundary skew read the slices' routed netlists.
 | static IR drop at the power of the SDC's clock | 0.5% slice, 2.5% top, per rail | slice 0.19%; 1.50% / 1.51% | slice 0.19%; top 1.50% (VSS); *estimate* | top 1.51% (VSS); *estimate* | sign-off's IR check |
 | channels between slices | at most 12 um, no cells | 10.37 um | 10.37 um, no cells | 10.37 um, no cells | checks (check_channels) |
 | L2 beats, lookups, slice beats per kcycle | at least 1900, 950, 950 | 2000, 1000, 1000 | 2000, 1000, 1000 at 909 ps | the same RTL | bench (sign-off at every level; CI) |
-| sign-off, level by level | SIGNOFF PASS at every level, release bars | PASS with the release bars (release run) | `mcc_slice` SIGNOFF PASS (29 checks, full run, no release bars), `mcc_top` SIGNOFF PASS (29 checks, recording run) | `mcc_top-b` SIGNOFF PASS (29 checks, recording run) | recording runs (`runs/signoff-record-acde698.txt`); the release run has not run |
+| sign-off, level by level | SIGNOFF PASS at every level, release bars | PASS with the release bars (release run) | PASS with the release bars (release run): `mcc_slice` 29 checks, `mcc_top` 30 | `mcc_top-b` 30 checks, release bars | `runs/signoff-release-c52eabb.txt` |
 
-Release 1.4: sign-off's DRC drew its default windows in the runs of `runs/signoff-record-acde698.txt`, 36 of the slice's 70, 216 of the top's 1,078 (stepping A) and 194 of 968 (stepping B), each level with 0 violations in the windows drawn; no second draw has run on release 1.4's tops. Release 1.3: sign-off's DRC drew its default windows in the recording runs and again in the release run, 36 of the slice's 70, 216 of the top's 1,078 (stepping A) and 194 of 968 (stepping B), each level with 0 violations in the windows drawn. A second draw (`signoff run --only drc --seed 1`, own output folders) on the same layouts drew as many windows on each level, again with 0 violations (`runs/signoff-record-4bde088.txt`). Release 1.2: sign-off's DRC drew its default windows in the recording runs and again in the release run: 36 of the slice's 70, 216 of the top's 1,078 (stepping A) and 194 of 968 (stepping B), each with 0 violations in the windows drawn. A second draw (`signoff run --only drc --seed 1`) ran on every level: 36 windows of the slice, 216 of top A and 194 of top B, each with 0 violations; a third (`--seed 2`, on the release run's layouts) drew as many on each level, again with 0 violations (`runs/signoff-release-d0311cb.txt`). Sign-off does not report which windows the draws share. The windows that no draw took are not checked, and no level is called DRC clean beyond the windows drawn.
+Release 1.4: sign-off's DRC drew its default windows in the recording runs and again in the release run, 36 of the slice's 70, 216 of the top's 1,078 (stepping A) and 194 of 968 (stepping B), each level with 0 violations in the windows drawn; no second draw has run on release 1.4's tops. Release 1.3: sign-off's DRC drew its default windows in the recording runs and again in the release run, 36 of the slice's 70, 216 of the top's 1,078 (stepping A) and 194 of 968 (stepping B), each level with 0 violations in the windows drawn. A second draw (`signoff run --only drc --seed 1`, own output folders) on the same layouts drew as many windows on each level, again with 0 violations (`runs/signoff-record-4bde088.txt`). Release 1.2: sign-off's DRC drew its default windows in the recording runs and again in the release run: 36 of the slice's 70, 216 of the top's 1,078 (stepping A) and 194 of 968 (stepping B), each with 0 violations in the windows drawn. A second draw (`signoff run --only drc --seed 1`) ran on every level: 36 windows of the slice, 216 of top A and 194 of top B, each with 0 violations; a third (`--seed 2`, on the release run's layouts) drew as many on each level, again with 0 violations (`runs/signoff-release-d0311cb.txt`). Sign-off does not report which windows the draws share. The windows that no draw took are not checked, and no level is called DRC clean beyond the windows drawn.
 
 ## Sign-off from a clean checkout
 
@@ -146,7 +146,7 @@ meanwhile proves each routed top equal to the RTL, compares the steppings,
 builds and checks the hand-off views of both steppings, rebuilds the pin-move
 table from them and runs the project's checks on each stepping, ending with
 one verdict line for each step; `SIGNOFF_RELEASE=1` gives every sign-off run
-the release bars. The release run of 1.1, from a clean checkout of commit a1a8024 (2 hours 1 minute 42 seconds, 7 sign-off threads for each run), ended `make signoff: SIGNED OFF` (`runs/signoff-release-a1a8024.txt`). The release run of 1.2, from a clean checkout of commit d0311cb (2 hours 15 minutes 40 seconds, 7 sign-off threads for each run, an empty HOME), ended `make signoff: SIGNED OFF` (`runs/signoff-release-d0311cb.txt`). `make signoff` builds on 4 threads: the slice built on 4 and on 12 threads and the top of stepping A built on 4 and on 6 gave the same DEFs; stepping B's top built on 6 threads gave the DEF that the release run built on 4.
+the release bars. The release run of 1.1, from a clean checkout of commit a1a8024 (2 hours 1 minute 42 seconds, 7 sign-off threads for each run), ended `make signoff: SIGNED OFF` (`runs/signoff-release-a1a8024.txt`). The release run of 1.2, from a clean checkout of commit d0311cb (2 hours 15 minutes 40 seconds, 7 sign-off threads for each run, an empty HOME), ended `make signoff: SIGNED OFF` (`runs/signoff-release-d0311cb.txt`). The release run of 1.3, from a clean checkout of commit 557c17c (2 hours 5 minutes 33 seconds), and that of 1.4, from a clean checkout of commit c52eabb (1 hour 26 minutes 36 seconds, 7 sign-off threads for each run, an empty HOME), ended the same way (`runs/signoff-release-557c17c.txt`, `runs/signoff-release-c52eabb.txt`). Sign-off compares the specification's lock only where it finds it from the checkout; a release run from a checkout where it does not ends with the lock check not applicable at every level, and is not counted (run record mcc_top-07). `make signoff` builds on 4 threads: the slice built on 4 and on 12 threads and the top of stepping A built on 4 and on 6 gave the same DEFs; stepping B's top built on 6 threads gave the DEF that the release run built on 4.
 
 ## Hand-off
 
@@ -265,7 +265,6 @@ which tool runs each step.
 - Sign-off's DRC draws a fifth of the windows at each level (above).
 - The SRAM macro has a typical-only timing and power view: every figure that rests on it is marked as an estimate.
 - Release 1.4's margins at the top are thin: hold +3.8 ps (A) at sign-off, setup +5.8 ps (B) in flat timing, and boundary clock skew at SS 27.1 ps (A, `u_slice_7`, from the reset pipe to the slice's descriptor queue) and 28.5 ps (B, `u_slice_6`, from the slice's rotator to the pending table's buffer release) against the limit of 30 ps. The hand-off check, which reads each top's self-contained SDC with the late mean arrival for input maxima and output minima, gives hold -2.2 ps in stepping A at FF (`u_slice_3` to `core3_fill_row[1]`); sign-off's timing of the same output has positive hold. An integrator who times the block by the hand-off SDC sees that figure. In stepping B the check gives +2.5 ps.
-- Release 1.4's release run (`make signoff SIGNOFF_RELEASE=1` from a clean checkout of acde698 or a later records-only commit) has not run; the tops were signed off by recording runs without the release bars.
 - The top LEF abstracts of releases 1.3 and 1.4 carry the SLVT implant obstruction (SLVTN, SLVTP over the outline), four lines that release 1.1's and 1.2's do not have; the rest of each LEF, the pin orders and the slice's LEF are byte-identical (`make views-1.1`).
 - Not reduced, and not planned in releases 1.3 and 1.4: the top's setup repair buffers on the spine (in release 1.3, 6,307 of stepping A's 13,065 were the crossbar's repeaters, placed by the repair and not at a planned pitch, and their count moves between placements; at 909 ps these stages keep more than +85 ps, so they were not the period's lever, run records speed-01 and speed-02), and the double hold padding of the core descriptor inputs (in the top's port buffer and in the slice's, each level's budget counting from its own mean arrival). Release 1.2's slice clock tree (164 buffers, traced in run record mcc_slice-05) is not in release 1.3, whose slice synthesized at 909 ps has 112.
 - Releases 1.0 and 1.1 rebuild from their commits, but their own sign-off now fails the lock check, since the testbench is locked at release 1.1's and their `tb/` is release 1.0's.
