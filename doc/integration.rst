@@ -542,10 +542,10 @@ Release 1.4
 Release 1.4 is release 1.3 with one change to the pending table
 (*Monocacy-MCC specification*, "RTL change after release 1.3"): an entry that
 a lookup allocated or merged into at edge *e* does not issue at edge *e* + 1,
-so two cores that ask for one tile and phase in consecutive cycles get one
-fetch, also when the first entry is complete at once. The slice is release
-1.3's, unchanged, and both tops are rebuilt at 909 ps with a timing ECO on the
-routed database (run record mcc_top-07). The figures below are those of
+so a partner whose lookup comes in the cycle after the entry was allocated or
+merged into merges, also when the first entry is complete at once. The slice is
+release 1.3's, unchanged, and both tops are rebuilt at 909 ps with a timing ECO
+on the routed database (run record mcc_top-07). The figures below are those of
 release 1.4's release run and the project's checks on these layouts. For an integrator,
 against release 1.3:
 

@@ -474,9 +474,15 @@ Where requests meet
    * - case
      - outcome
    * - two cores ask for one tile and phase in the same cycle
-     - both lookups reach the table in some order; the first allocates and the
-       second merges. One fetch with both mask bits. Which core allocates is free.
-   * - a partner in the next cycle
+     - both lookups reach the table in some order, and the first allocates. The
+       second merges (one fetch with both mask bits) if its lookup comes in the
+       next cycle or the entry is still gathering. If other lookups come between
+       the two and the entry is ready at once (it expects no other core,
+       ``timeout`` is 0 or the time base is absent), it can issue first. The
+       second then takes its own entry and makes its own fetch, which waits for
+       its timer if it expects the first core. Which core allocates is free.
+   * - a partner whose lookup comes in the cycle after the lookup that
+       allocated or last merged into the entry
      - merges (one fetch)
    * - the same core twice for one tile and phase
      - the second lookup finds its bit set and takes its own entry. Two fetches.

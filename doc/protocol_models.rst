@@ -277,7 +277,7 @@ Pending table section of *Monocacy-MCC interface* says that a younger entry may
 not issue to a slice that the oldest ready but blocked entry waits for. If
 "waits for" means only the slices that are busy or have no free buffer, the
 pipeline model finds a broadcast entry overtaken without end. With the time
-base stopped (every entry ready at once):
+base stopped (every entry ready from the cycle after its last lookup):
 
 .. list-table::
    :header-rows: 1
